@@ -58,3 +58,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = flow/asap7/route_global.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/asap7/route_detail.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = flow/asap7/final_vt.tcl
+export POST_FINAL_REPORT_TCL = flow/asap7/final_report.tcl
+# the stock drop analysis feeds the grid over every M9 strap, so it gives
+# way to the one over the bump pads in final_report.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -94,9 +94,42 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     }
 }
 
-# slower edges can break a slew or capacitance limit downstream, so the
-# drivers of every pin over a limit go back
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/vt_swap_checks.txt
-set reverted 0
-foreach pin [sta::pins_with_max_slew_violations] {
+# slower edges can break a slew or capacitance limit, so the driver of each
+# pin over a limit that was swapped goes back, until no swap is to blame
+proc limit_drivers {} {
+    report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/vt_swap_checks.txt
+    set file [open $::env(REPORTS_DIR)/vt_swap_checks.txt]
+    set drivers {}
+    foreach line [split [read $file] \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        set pin [sta::sta_to_db_pin [get_pins $name]]
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend drivers [$driver getInst]
+        }
+    }
+    close $file
+    return [lsort -unique $drivers]
 }
+
+set reverted 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach cell [limit_drivers] {
+        if {[dict exists $swapped $cell]} {
+            $cell swapMaster [dict get $swapped $cell]
+            dict unset swapped $cell
+            incr reverted
+            set changed 1
+        }
+    }
+}
+
+lappend lines [format "%d cells swapped, %d of them taken back for slew or capacitance" \
+    [expr {[dict size $swapped] + $reverted}] $reverted] \
+    "after: [flavour_line]" "after: [timing_line]"
+set file [open $::env(REPORTS_DIR)/vt_swap.txt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]

@@ -27,3 +27,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_edge_pins south [concat rst_n $scan_ports] [expr {$die_middle + 2}] [expr {$core_east - 4}] M5
+
+# place_pin keeps a location as given, off the routing tracks, and centres
+# the pin on the die edge, so the router found no path to 29 of them
+# (DRT-0255). Each pin moves to the nearest track of its layer, just inside
+# the die.
+foreach bterm [$block getBTerms] {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    set tracks [$block findTrackGrid $layer]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        lassign [$tracks getGridPatternX 0] origin count step
+        set x [expr {$origin + round(double($x - $origin) / $step) * $step}]
+    } else {
+        lassign [$tracks getGridPatternY 0] origin count step
+        set y [expr {$origin + round(double($y - $origin) / $step) * $step}]
+    }
+    place_pin -pin_name [$bterm getName] -layer [$layer getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -force_to_die_boundary
+}

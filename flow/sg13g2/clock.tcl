@@ -25,15 +25,14 @@ proc clock_arrival {pin} {
 }
 
 # constraints with the tree built
-# The port delays count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
 # clock nets over the fanout limit
-# Where the sinks of a gate sit close together, the tree builder hangs up to
-# 16 buffers on one driver. Their loads are split west to east behind new
-# buffers of the driver's kind, eight each.
+# where the sinks of a gate sit close together, the tree builder hangs up to
+# 16 buffers on one driver, so their loads are split west to east behind new
+# buffers of the driver's kind
 set block [ord::get_db_block]
 set split 0
 foreach net [$block getNets] {
@@ -60,10 +59,9 @@ foreach net [$block getNets] {
 puts "$split buffers split clock nets over 8 loads"
 
 # input registers to the mean arrival
-# The input registers sit behind the history gate, whose compact subtree comes
-# out about 0.2 ns ahead of the mean at the slow corner, while the port
-# budgets count from the mean. Their share of each leaf net gets one
-# sg13g2_buf_2 in front at a time, until they are within 0.06 ns.
+# the history gate's compact subtree comes out about 0.2 ns ahead of the mean
+# at the slow corner, and the port budgets count from the mean, so the input
+# registers behind it get one sg13g2_buf_2 at a time on their leaf nets
 set mean [mean_clock_arrival clk slow]
 set added 0
 for {set round 0} {$round < 3} {incr round} {
@@ -85,12 +83,11 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "$added buffers delay the input registers"
 
-# scan_en is left free from here on. Held at 0 it gets no buffer tree, since
-# repair_design skips constant nets, and placement left one sg13g2_buf_1
-# driving all 4,400 scan and gate test inputs. Its hold is timed from here on.
+# scan enable
+# held at 0, scan_en gets no buffer tree because repair_design skips constant
+# nets, and placement left one sg13g2_buf_1 driving 4,425 pins
 unset_case_analysis [get_ports scan_en]
-# scan_en changes only between shift and capture, at the 40 ns shift period,
-# so its paths get no setup check at the compute clock
+# scan_en changes only between shift and capture, at the 40 ns shift period
 set_false_path -setup -from [get_ports scan_en]
 
 # repair

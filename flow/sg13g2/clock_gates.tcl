@@ -1,10 +1,9 @@
 source flow/lib/cells.tcl
 source flow/lib/placement.tcl
 
-# Leaf clock gates are placed beside the logic of their enable, mostly in the
-# south band and up to 550 um from the registers they clock, which left their
-# subtrees 0.3 ns late. Each is fixed at the centroid of its registers before
-# the tree is built, as the root gates already are.
+# leaf clock gates at their registers
+# placement leaves them beside their enable logic, mostly in the south band
+# and up to 550 um from their registers, which made their subtrees 0.3 ns late
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [$inst getPlacementStatus] eq "FIRM"} continue
     set xs {}

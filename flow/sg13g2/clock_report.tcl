@@ -26,7 +26,7 @@ foreach scene $::scenes {
         [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
         [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
 }
-# The violation counts crash unless a check report has run first.
+# the violation counts crash unless a check report has run first
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/clock_tree_checks.txt
 lappend lines [format "slew, capacitance and fanout violations: %d %d %d" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]] ""
@@ -89,8 +89,7 @@ foreach clock {clk pclk} {
     }
 }
 
-# Port budgets count from the clock's mean arrival, so the registers at the
-# timed ports are listed by their distance from it.
+# port registers against the mean
 lappend lines "" "port registers, farthest from the mean of their clock"
 foreach clock {clk pclk} {
     set sinks [clock_sinks [get_nets $clock]]

@@ -55,9 +55,14 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/sg13g2/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/sg13g2/route_global.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = flow/sg13g2/route_detail.tcl
+# the stock repair after detailed routing finds no site for its diodes
+# among the fill, so route_antennas.tcl repairs instead
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = flow/sg13g2/route_antennas.tcl
 
 # final
 export POST_FINAL_REPORT_TCL = flow/sg13g2/final_report.tcl

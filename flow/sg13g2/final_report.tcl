@@ -1,18 +1,18 @@
 source flow/lib/cells.tcl
 
 # parasitics of each corner
-# The flow's extraction rules hold one nominal corner. Sign-off reads the slow
-# corner with maximum and the fast one with minimum RC, about 11% either side,
-# so each corner gets its own scaled extraction here.
+# the extraction rules hold one nominal corner, and sign-off takes maximum RC
+# at the slow corner and minimum at the fast one, about 11% either side
 foreach {corner factor} {slow 1.11 fast 0.89} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+    # adjust_rc scales by the ratio to its last factor, which goes back to 1
+    adjust_rc -res_factor 1 -cc_factor 1 -gndc_factor 1
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
 
-# timing under the flow's constraints, then with scan_en held at 0 as in the
-# functional mode of sign-off
+# timing under the flow's constraints, then with scan_en at 0 as in sign-off
 set lines {}
 foreach mode {flow func} {
     if {$mode eq "func"} {

@@ -34,10 +34,9 @@ place_edge_pins south [concat {scan_in[7]} psel penable pwrite [bus_bits paddr 0
     [bus_bits prdata 0 31] pready pslverr {scan_out[7]}] \
     [expr {$core_west + 4 * $stripe + 16}] [expr {$core_west + 5 * $stripe - 16}] Metal2
 
-# place_pin keeps a location as given, off the tracks and the 5 nm grid, and
-# centres the pin on the die edge. The router stops at a pin off the grid
-# (DRT-0416), and a pin must lie inside the die. Each pin moves to the
-# nearest track of its layer, just inside the edge.
+# pins on tracks and inside the die
+# place_pin keeps a location as given, off the 5 nm grid, where the router
+# stops (DRT-0416), and centres the pin on the die edge
 foreach bterm [$block getBTerms] {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set layer [$box getTechLayer]
