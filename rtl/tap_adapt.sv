@@ -348,6 +348,7 @@ module tap_adapt #(
     .deadband    (update_deadband),
     .dither_shift(update_dither_shift),
     .dither_en   (update_dither_en),
+    .test_enable (scan_en),
     .code_i      (code_i),
     .code_q      (code_q)
   );

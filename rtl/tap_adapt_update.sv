@@ -16,6 +16,7 @@ module tap_adapt_update #(
   input  logic [27:0]                deadband,
   input  logic [3:0]                 dither_shift,
   input  logic                       dither_en,
+  input  logic                       test_enable,
   output logic [15:0][6:0]           code_i,
   output logic [15:0][6:0]           code_q
 );
@@ -96,14 +97,30 @@ module tap_adapt_update #(
   end
 
   // c7 step
+  // the codes reset synchronously, so each bank's gate opens for the reset too
+  logic [BANKS-1:0] code_load;
+  logic [BANKS-1:0] code_clk;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_code_gate
+    assign code_load[bank] = last_c6 && bank_c6 == BANK_WIDTH'(bank);
+
+    clock_gate u_code_gate (
+      .clk        (clk),
+      .enable     (rst || code_load[bank]),
+      .test_enable(test_enable),
+      .gated_clk  (code_clk[bank])
+    );
+  end
+
   for (genvar tap = 0; tap < 16; tap++) begin : gen_tap
     localparam int LANE = tap % NUM_LANES;
+    localparam int BANK = tap / NUM_LANES;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge code_clk[BANK]) begin
       if (rst) begin
         code_i[tap] <= '0;
         code_q[tap] <= '0;
-      end else if (last_c6 && bank_c6 == BANK_WIDTH'(tap / NUM_LANES)) begin
+      end else if (code_load[BANK]) begin
         code_i[tap] <= stepped(code_i[tap], move_down_q[2 * LANE], move_up_q[2 * LANE], step);
         code_q[tap] <= stepped(code_q[tap], move_down_q[2 * LANE + 1], move_up_q[2 * LANE + 1], step);
       end
