@@ -18,9 +18,13 @@ core.
 ## Status
 
 Both levels are synthesized at full size and placed at their target clocks.
-They are not routed and not signed off. The function checks of the sign-off
-command (lock, design, bench, coverage, mutants) pass on both levels. Clock
-tree, routing, GDS and the full sign-off run are the open work.
+They are not signed off. The function checks of the sign-off command (lock,
+design, bench, coverage, mutants) pass on both levels at commit 27891ec. On
+the RTL before the tap-code gates, ASAP7 was routed with no router violation
+and a slow-corner setup WNS of -15 ps, and IHP reached detailed routing
+(`runs/route_first.rst`). GDS and the full sign-off run are the open work.
+
+![ASAP7 routed, RTL of d3a951f](runs/tap_adapt_asap7_routed.png)
 
 | Target | Limit | tap_adapt_asap7 | tap_adapt_sg13g2 | Run, commit |
 |---|---|---|---|---|
@@ -29,11 +33,12 @@ tree, routing, GDS and the full sign-off run are the open work.
 | Starting utilization | 54% / 52% | 54%, 57.9% placed | 52%, 65.0% placed | placement, 0d637f2 |
 | Sweep of 16 taps, scaled to 8 lanes | at most 2,176 cycles | 4,352 x 4 / 8 = 2,176 | 2,176 | bench workload, 9247015 |
 | Update latency | at most 9 cycles | 7 | 7 | bench workload, 9247015 |
-| Bench, coverage, mutants | pass | pass; 99.2% lines, 99.4% branches; 28/30 and 19/20 | pass; mutants pass | signoff function, e44474f |
+| Bench, coverage, mutants | pass | pass | pass | signoff function, 27891ec (figures of e44474f: 99.2% lines, 99.4% branches, mutants 28/30 and 19/20) |
 | Idle power, gated flops | at most 15%, at least 90% | 5.9%, 88.6% (placed, estimated) | 8.0%, 88.6% (placed, estimated) | check_idle_power on placement, 0d637f2 |
-| Vt mix (ASAP7) | at least 35% RVT, at most 28% SLVT | 46.8% RVT, 31.9% SLVT before recovery | n/a | placement, 0d637f2 |
+| Vt mix (ASAP7) | at least 35% RVT, at most 28% SLVT | 85.2% RVT, 0.9% SLVT after recovery, setup -0.015 ns | n/a | route_first, d3a951f RTL, a64e5a9 flow |
 | Static IR drop | 2% / 3% | 1.25% VDD (flow estimate, placed) | 0.9% VDD (flow estimate, placed) | placement, 0d637f2 |
-| Setup and hold, all modes and corners | no violation | not run (unrouted) | not run (unrouted) | |
+| Setup and hold, flow report after routing | no violation | setup -0.015 ns slow, hold +0.002 ns fast, 53 slew violations | setup -0.318 ns at global route | route_first, d3a951f RTL, a64e5a9 flow |
+| Setup and hold, all modes and corners (sign-off) | no violation | not run | not run | |
 | DRC, LVS | clean | not run (no GDS) | not run (no GDS) | |
 
 Runs and their records are in `runs/` (`runs/runs.rst` is the table).
@@ -53,13 +58,19 @@ Closed:
   each seen to fail on a bad input (`doc/verification.rst`).
 
 Open:
-- Clock tree, routing, GDS and the full sign-off run on both levels. The
-  clock-tree, global-route and final-stage scripts of both levels are
-  committed (f95b9ea, 4af6a50), but their runs were not finished or
-  recorded, and the ASAP7 pins still need the move onto their routing tracks
-  that the IHP pins got, because the router found no path to 29 of them.
-- The gated-flop share (88.6% against 90%): the tap codes and APB staging
-  registers need leaf gates (`signoff/pending`).
+- GDS and the full sign-off run on both levels. Commit a64e5a9 holds the
+  clock-tree, route and final scripts of both levels, and the first runs with
+  them (`runs/route_first.rst`, RTL before the tap-code gates) routed ASAP7
+  with no router violation but 15 ps short of setup at the slow corner with 53
+  slew violations, and took IHP through detailed routing, where the stock
+  antenna repair failed. Both levels are being rebuilt on the current RTL;
+  nothing from that rebuild is recorded yet.
+- An ECO stage on the routed ASAP7 database for the last setup and slew
+  violations.
+- The gated-flop share: the tap codes are now gated by bank (27891ec, 30
+  leaf and root gates on ASAP7 against 26), which should bring the share from
+  88.6% to about 95%, but it has not been measured yet, so the row stays in
+  `signoff/pending`.
 - The own checks on the routed databases; so far they ran on the placed ones.
 - `make signoff`, which rebuilds every level to GDS and runs the sign-off
   command and the own checks, and the RTL freeze.
@@ -67,7 +78,6 @@ Open:
   the planned placed sizes of the requirements; the size check therefore
   allows 1.5 times those figures. It stands in `signoff/pending` as the
   project's own row `locked_cells_figure`.
-- Leakage recovery to the ASAP7 Vt mix.
 - Hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC).
 
 ## Use
