@@ -49,13 +49,13 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # outline
-check "core outline" {
-    set width [expr {double([$core dx]) / $dbu}]
-    set height [expr {double([$core dy]) / $dbu}]
+check "die outline" {
+    set width [expr {double([$die dx]) / $dbu}]
+    set height [expr {double([$die dy]) / $dbu}]
     set ratio [expr {$width / $height}]
-    list [expr {abs($ratio / $aspect_ratio - 1) <= $aspect_tolerance}] \
-        [format "%.2f x %.2f um, width over height %.3f (target %.2f within %.0f%%)" \
-            $width $height $ratio $aspect_ratio [expr {100 * $aspect_tolerance}]]
+    list [expr {$ratio >= $aspect_min && $ratio <= $aspect_max}] \
+        [format "%.3f x %.3f um (%.1f um2), width over height %.4f (target %.2f, %.2f to %.2f)" \
+            $width $height [expr {$width * $height}] $ratio $aspect_ratio $aspect_min $aspect_max]
 }
 
 # utilization, counting every cell that takes sites (taps and ties too)

@@ -76,3 +76,13 @@ max = 2176
 [[goal]]
 figure = "bench_update_latency"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 1045000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

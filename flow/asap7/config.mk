@@ -28,7 +28,11 @@ export POST_SYNTH_TCL = flow/asap7/test_enable.tcl
 
 # floorplan
 export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.6667
+# the core's height over width is chosen so that the die, the core plus
+# CORE_MARGIN on each side, is 1.5:1 (width over height); the core's area is
+# still the synthesised area over CORE_UTILIZATION (die about 115.48 x 76.99 um,
+# 8,890 um2)
+export CORE_ASPECT_RATIO = 0.6547
 export CORE_MARGIN = 2
 export POST_FLOORPLAN_TCL = flow/asap7/scan_insert.tcl
 export POST_TAPCELL_TCL = flow/asap7/floorplan.tcl

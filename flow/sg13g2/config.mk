@@ -21,7 +21,11 @@ export POST_SYNTH_TCL = flow/sg13g2/synth_netlist.tcl
 
 # floorplan
 export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.6667
+# the core's height over width is chosen so that the die, the core plus
+# CORE_MARGIN on each side, is 1.5:1 (width over height); the core's area is
+# still the synthesised area over CORE_UTILIZATION (die about 1,251.68 x 834.50 um,
+# 1,044,530 um2)
+export CORE_ASPECT_RATIO = 0.6557
 export CORE_MARGIN = 20
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = flow/sg13g2/tracks.tcl

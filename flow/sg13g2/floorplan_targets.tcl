@@ -1,6 +1,8 @@
-# outline
+# outline: the die is 1.5:1 (width over height), within the limits' window
+# of 1.49 to 1.51
 set aspect_ratio 1.5
-set aspect_tolerance 0.02
+set aspect_min 1.49
+set aspect_max 1.51
 
 # utilization
 # the core is sized at 52% before scan replacement takes each flop from 49 to

@@ -1,5 +1,7 @@
-# outline
+# outline: a window that the 1.5:1 die misses
 set aspect_ratio 1.6
+set aspect_min 1.55
+set aspect_max 1.65
 
 # ceilings below the placed utilization
 set utilization_ceiling 50
