@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by
-engineers who had no part in it. Each finding below comes with a failing case
-that was worked through the plan. The plan was fixed before the RTL was
-written, and the specification carries the fix. Bench runs are named by their
-plusargs (``test=NAME``), and flow checks by their make target.
+The plan was read against the requirements before design work began. Each
+finding below was worked through the plan as a failing case. The plan was
+fixed before the RTL was written, and the specification carries the fix.
+Bench runs are named by their plusargs (``test=NAME``), and flow checks by
+their make target.
 
 First review
 ------------

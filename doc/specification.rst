@@ -8,12 +8,19 @@ cancellation, and steps the tap's 7-bit I and Q codes against the sign of that
 correlation. One RTL (top module ``tap_adapt``) is hardened twice, with no
 macros:
 
-================== =========== ======== ========= ======== =================
-Level              Kit         clk      pclk      shift    Placed cells
-================== =========== ======== ========= ======== =================
-tap_adapt_asap7    asap7       1.000 ns 5.000 ns  10 ns    about 46,000
-tap_adapt_sg13g2   ihp-sg13g2  6.024 ns 20.0 ns   40 ns    about 35,000
-================== =========== ======== ========= ======== =================
+================== =========== ======== ========= ======== ===================
+Level              Kit         clk      pclk      shift    Planned placed cells
+================== =========== ======== ========= ======== ===================
+tap_adapt_asap7    asap7       1.000 ns 5.000 ns  10 ns    36,637
+tap_adapt_sg13g2   ihp-sg13g2  6.024 ns 20.0 ns   40 ns    46,429
+================== =========== ======== ========= ======== ===================
+
+The planned sizes were first about 46,000 placed cells on ASAP7 and 35,000
+on IHP. Trial synthesis corrected them to the counts above, which are those
+of both levels at 4 lanes after routing, because the select fabric and the
+update unit came out larger than estimated. Four lanes is the accepted lane
+count nearest both first sizes. The size limit of the sign-off command stands
+at twice the first sizes (92,000 and 70,000 cells).
 
 The ports and registers are specified in ``doc/interface.rst``. This document
 covers the function, the pipeline, the clocking and the physical plan.

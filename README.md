@@ -34,7 +34,7 @@ the IHP layout are in `runs/`.
 
 ### RTL freeze
 
-The RTL is frozen at commit **27891ec** (tag `rtl-freeze`); `rtl/` has not
+The RTL is frozen at commit **27891ec**; `rtl/` has not
 changed since. From here on an RTL change needs a reason from a report, a
 review or a failing test. The die and core outlines that the starting
 utilization gave each level are in `runs/outlines.rst`: ASAP7 core 110.376 x
