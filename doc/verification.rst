@@ -31,10 +31,15 @@ latency             latency at hold-offs 0, 1, 3, 64 and 255 and with a mid-wind
 freeze              ``FREEZE`` at sample 500 of 1,024, refill after the freeze, APB      DR1, R1
                     reset mid-window
 core_reset          compute reset alone mid-window, reads in the first cycles after it,  DR4, DR5, R4,
-                    staging without commit, short ``rst_n`` pulses between pclk edges    R6
-                    during a commit and a read, held pair across a reset
-apb_reset           APB reset alone during traffic, a commit and a held pair; access in  R5
-                    the first pclk cycle after it
+                    staging without commit, short ``rst_n`` pulses between pclk edges    R6, interface
+                    during a commit and a read, held pair across a reset, a reset seen
+                    first in the last cycle of a gradient read and of a code read, reads
+                    and a commit judged at the last edge of ``CORE_RESET`` and the first
+                    edge after it
+apb_reset           APB reset alone during traffic, a commit and a held pair; access in  R5, interface
+                    the first pclk cycle after it; an APB reset in every cycle of a
+                    gradient read, each followed by a compute-domain read in the first
+                    pclk cycle after the reset
 commit              commits in the last window before a bank switch at hold-offs 0, 5    DR5, DR12, R3
                     and 64, a few cycles after a window start, back to back; staging
                     writes during a commit
@@ -50,31 +55,89 @@ The figures of the workload run on both levels are ``lanes 4``,
 ``sweep_cycles 4352`` and ``update_latency 7``. The specification's sweep
 limit is stated at 8 lanes: 4,352 x 4 / 8 = 2,176, against 2,176.
 
+Each reset is tested alone, with both streams running, in its own run.
+``test=core_reset`` pulses ``rst_n`` alone in the middle of a window. A
+gradient read judged at the last pclk edge at which ``STATUS.CORE_RESET`` is
+set ends with ``pslverr``. A gradient read and a commit judged at the first
+edge after it complete normally, the read with 0 and the commit taken.
+``test=apb_reset`` pulses ``presetn`` alone during traffic, a commit and
+reads. After every APB reset the next access starts its setup phase in the
+first pclk cycle after the APB domain leaves reset. After the resets in the
+cycles of a gradient read, that access is a ``CODE`` or ``GRAD_Q`` read,
+which makes its own handshake.
+
+A run that aims a reset at one cycle of a read first times the same read from
+an idle bus, then starts it again in the same clk phase, so that both take
+the same wait states. The clocks return to the same phase at every pclk edge
+on ASAP7 and at every 753rd on IHP.
+
 Coverage and mutants
 --------------------
 
-The sign-off command's coverage and mutant checks run on the RTL in CI. At
-commit e44474f on ASAP7 they gave 99.2% of lines and 99.4% of branches, and
-28 of 30 mutants over all modules and 19 of 20 in control logic caught. The
-mutants that survive, with the reason no port-level test catches them:
+The sign-off command's coverage and mutant checks run on the RTL in CI. The
+figures below come from ``signoff run signoff/tap_adapt_asap7.toml --only
+bench,coverage,mutants`` on the frozen RTL (27891ec) with the present bench,
+in which all twelve runs passed. The IHP level's bench check was run with the
+same bench and passed. Its coverage and mutant checks were not run.
+
+========================= ================================================
+Check (ASAP7)             Result
+========================= ================================================
+lines                     100% (377 of 377)
+branches                  100% (173 of 173)
+mutants, all modules      29 of 30 caught, 1 more proved equivalent
+mutants, control logic    19 of 20 caught, 1 more proved equivalent
+========================= ================================================
+
+The mutants that survive, with the reason no port-level test catches them:
 
 ===================================================== ==========================================================
 Mutant                                                Reason
 ===================================================== ==========================================================
-a lane gate's ``test_enable`` stuck at 1              The lane clock then always runs. The sums change only on
-                                                      valid samples, so only power changes.
-``tap_adapt_apb``: the domain-reset guard of the      Only reloads the read address during an APB reset. Every
-access state machine inverted                         read loads it again when it starts, and a read made by
-                                                      the compute domain during the reset is never copied out.
+``tap_adapt_apb``: the domain-reset guard of the      Reloads the read address from the bus only while the APB
+access state machine inverted                         domain is in reset, from the edge at which the reset
+                                                      drops the request. Every read that makes a handshake
+                                                      loads the address again when it is judged, a cycle
+                                                      before its request rises. The compute domain copies it
+                                                      at the third clk edge after the request rises, which
+                                                      comes before the next pclk edge (a pclk period is 5 clk
+                                                      periods on ASAP7 and 3.3 on IHP).
 ``tap_adapt_apb``: ``read_req`` stuck at 1 in the     Adds loads of the holding register in the READ state
 holding-register load                                 with the request low and the acknowledge high. The state
                                                       then always ends in a load or an error that releases the
                                                       pair, so the extra load is never read.
 ===================================================== ==========================================================
 
-The second and third were applied by hand to a copy of the RTL, and all
-twelve runs passed, as the reasoning predicts. They rest on a master that
-keeps ``paddr`` steady during an access, as APB requires.
+Both were applied by hand to a copy of the RTL, and all twelve runs passed,
+as the reasoning predicts. That includes the APB reset in every cycle of a
+gradient read and the read in the first pclk cycle after each. Both rest on a
+master that keeps ``paddr`` steady during an access, as APB requires.
+
+The draw at commit e44474f also held a lane gate's ``test_enable`` stuck at
+1, which lets the lane clocks run in the frozen state. The present draw does
+not hold it, and the same fault on a tap-code gate is proved equivalent. The
+lane sums change only on valid samples, so only power changes. A bench check
+that a lane's gated clock stays still while frozen with ``scan_en`` at 0
+cannot be written, because the lane clocks reach no port and the command's
+design check fails a bench that refers to signals inside the design (item
+``bench/inside``). The power of the frozen state is measured instead on the
+routed netlist, by ``scripts/check_idle_power.sh`` below.
+
+The access-error arm of the ``READ_LOAD`` state of ``tap_adapt_apb``
+(``rtl/tap_adapt_apb.sv`` line 294) is reached in ``test=core_reset``. There
+``rst_n`` falls in the pclk cycle that ends with the load of the holding
+register, so the APB domain first sees the compute reset in the one cycle
+between that load and the response. The read, of ``GRAD_I[6]`` and then of
+``CODE[9]``, ends with ``pslverr`` and data 0 after the same wait states as
+the read before it without a reset, which is the outcome that the interface
+document (Gradient and code reads) gives for a read in flight when a compute
+reset starts. The ``GRAD_Q[6]`` read that follows makes its own handshake and
+returns 0.
+
+A compute reset that the APB domain first sees one edge later, at the edge
+that decides the read's response, is not tested. The RTL then completes the
+read normally with its data, while the model expects ``pslverr``. The
+interface document does not say which outcome holds at that edge.
 
 The saturation of the 32-bit sums cannot be reached from the ports: each
 combined product lies within 2^17 in magnitude, so a window of at most 4,096
@@ -94,14 +157,6 @@ the reset, a load of that bank or its test enable, so the arm can run only in
 scan shift, where the scan multiplexer gives the flop its next value; the
 bench holds ``scan_en`` at 0, as the sign-off configuration's [[inserted]]
 entry does. The check reports that the exclusion matches 2 points.
-
-With it, ``signoff run --only coverage`` on the ASAP7 level (RTL of 27891ec)
-gave 99.2% of lines (374 of 377) and 99.4% of branches (172 of 173). The one
-point not reached is the access-error arm of the ``READ_LOAD`` state of
-``tap_adapt_apb`` (``rtl/tap_adapt_apb.sv`` line 294): an error there needs a
-compute-domain reset to start in the one cycle that the state lasts, during a
-read of a compute-domain register, and no bench run does that. It is a gap
-of the bench, listed here, not an exclusion.
 
 Own checks
 ----------

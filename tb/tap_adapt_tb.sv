@@ -673,6 +673,64 @@ module tap_adapt_tb;
     rst_n = 1'b1;
   endtask
 
+  // idle bus and acknowledge low, so that a read takes no extra wait states
+  task automatic wait_bus_quiet();
+    wait (apb_state == APB_IDLE && apb_queue.size() == 0);
+    wait_pclk(8);
+  endtask
+
+  // pclk cycles after which both clocks return to the same phase
+  function automatic int phase_repeat_cycles();
+    longint clk_ps;
+    longint pclk_ps;
+    longint divisor;
+    longint remainder;
+    longint other;
+
+    clk_ps = 2 * longint'(clk_period * 500.0);
+    pclk_ps = 2 * longint'(pclk_period * 500.0);
+    divisor = clk_ps;
+    other = pclk_ps;
+    while (other != 0) begin
+      remainder = divisor % other;
+      divisor = other;
+      other = remainder;
+    end
+    if (clk_ps / divisor > 2000)
+      fail($sformatf("clk and pclk return to the same phase only every %0d pclk cycles", clk_ps / divisor));
+    return int'(clk_ps / divisor);
+  endfunction
+
+  // an access posted on return is judged at the second pclk edge after, in the clk phase
+  // of the edge given, so a compute-domain read takes the wait states of one judged there
+  task automatic wait_read_phase(realtime judged_time);
+    int cycles;
+    int edges;
+
+    cycles = phase_repeat_cycles();
+    wait_bus_quiet();
+    do begin
+      @(posedge pclk);
+      edges = int'(($realtime - judged_time) / pclk_period);
+    end while ((edges + 2) % cycles != 0);
+    #(pclk_period * 0.1);
+  endtask
+
+  // rst_n rises and an access is posted to be judged at the given pclk edge after that
+  task automatic core_reset_then_access(int judged_edge, bit write, logic [11:0] address,
+                                        logic [31:0] data, output int id);
+    wait (apb_state == APB_IDLE && apb_queue.size() == 0);
+    to_pclk_phase(0.2);
+    rst_n = 1'b0;
+    wait_pclk(3);
+    #(pclk_period * 0.1);
+    rst_n = 1'b1;
+    repeat (judged_edge - 2) @(posedge pclk);
+    #(pclk_period * 0.1);
+    id = apb_post(write, address, data);
+    apb_wait(id);
+  endtask
+
   task automatic power_on();
     #0.1;
     rst_n = 1'b0;
@@ -926,6 +984,10 @@ module tap_adapt_tb;
     int id;
     int refused;
     int held_write;
+    int waits;
+    int taken;
+    realtime judged;
+    logic [11:0] load_reads [2];
     logic [31:0] data;
     logic [31:0] status;
     longint held_q;
@@ -1057,6 +1119,61 @@ module tap_adapt_tb;
       fail($sformatf("after a commit cut by a compute reset STATUS is 0x%08h", status));
     commit_config();
     wait_updates(2);
+
+    // reset in the last cycle of a read
+    // rst_n falls in the cycle that ends with the load of the holding register, so the
+    // APB domain sees the reset first in the one cycle between that load and the response
+    load_reads[0] = grad_address(6, 1'b0);
+    load_reads[1] = code_address(9);
+    foreach (load_reads[k]) begin
+      wait_bus_quiet();
+      id = apb_post(1'b0, load_reads[k], '0);
+      apb_wait(id);
+      judged = apb_access.setup_time;
+      waits = result_waits[id];
+      if (result_error[id] || waits < 2)
+        fail($sformatf("read of 0x%03h took %0d wait states, pslverr %0b", load_reads[k], waits, result_error[id]));
+      wait_read_phase(judged);
+      id = apb_post(1'b0, load_reads[k], '0);
+      wait (apb_state == APB_ACCESS && apb_current.id == id);
+      if (int'((apb_access.setup_time - judged) / pclk_period) % phase_repeat_cycles() != 0)
+        fail("read judged out of phase with the one before it");
+      repeat (waits - 2) @(posedge pclk);
+      #(0.2 * pclk_period);
+      rst_n = 1'b0;
+      wait_pclk(3);
+      #(0.3 * pclk_period);
+      rst_n = 1'b1;
+      apb_wait(id);
+      if (!result_error[id] || result_data[id] != 0 || result_waits[id] != waits)
+        fail($sformatf("read of 0x%03h cut in its last cycle: pslverr %0b data 0x%08h after %0d wait states (%0d)",
+                       load_reads[k], result_error[id], result_data[id], result_waits[id], waits));
+      wait_core_reset_released();
+      id = apb_post(1'b0, grad_address(6, 1'b1), '0);
+      apb_wait(id);
+      if (result_waits[id] == 0 || result_data[id] != 0)
+        fail($sformatf("GRAD_Q[6] after a read cut in its last cycle: 0x%08h after %0d wait states",
+                       result_data[id], result_waits[id]));
+      commit_config();
+      wait_updates(1);
+    end
+
+    // accesses at the end of CORE_RESET
+    core_reset_then_access(2, 1'b0, grad_address(3, 1'b0), '0, id);
+    if (!result_error[id] || result_data[id] != 0)
+      fail($sformatf("read judged at the last edge of CORE_RESET: pslverr %0b data 0x%08h", result_error[id],
+                     result_data[id]));
+    core_reset_then_access(3, 1'b0, grad_address(3, 1'b0), '0, id);
+    if (result_error[id] || result_waits[id] == 0 || result_data[id] != 0)
+      fail($sformatf("read judged at the first edge after CORE_RESET: pslverr %0b data 0x%08h after %0d wait states",
+                     result_error[id], result_data[id], result_waits[id]));
+    taken = core_model.commits_taken;
+    core_reset_then_access(3, 1'b1, ADDR_COMMIT, 32'h1, id);
+    if (result_error[id])
+      fail("commit judged at the first edge after CORE_RESET completed with pslverr");
+    wait_updates(2);
+    if (core_model.commits_taken != taken + 1)
+      fail("commit judged at the first edge after CORE_RESET was not taken");
     check_latencies();
   endtask
 
@@ -1068,6 +1185,10 @@ module tap_adapt_tb;
     int id;
     int ids [$];
     int updated;
+    int waits;
+    int after;
+    realtime judged;
+    logic [11:0] next_address;
     logic [31:0] status;
     logic [31:0] data;
 
@@ -1149,6 +1270,34 @@ module tap_adapt_tb;
     wait_updates(3);
     if (core_model.finished[core_model.finished.size() - 1].setting.step != third.step)
       fail("the commit cut by the APB reset was not taken");
+
+    // reset in every cycle of a read
+    wait_bus_quiet();
+    id = apb_post(1'b0, grad_address(10, 1'b0), '0);
+    apb_wait(id);
+    judged = apb_access.setup_time;
+    waits = result_waits[id];
+    for (int offset = 0; offset <= waits + 1; offset++) begin
+      wait_read_phase(judged);
+      id = apb_post(1'b0, grad_address(10, 1'b0), '0);
+      wait (apb_state == APB_SETUP && apb_current.id == id);
+      repeat (offset) @(posedge pclk);
+      #(0.2 * pclk_period);
+      presetn = 1'b0;
+      wait_pclk(4);
+      #(0.3 * pclk_period);
+      presetn = 1'b1;
+      next_address = offset % 2 == 0 ? code_address(offset) : grad_address(10, 1'b1);
+      after = apb_post(1'b0, next_address, '0);
+      apb_wait(after);
+      if (!result_aborted[id])
+        fail($sformatf("gradient read completed although an APB reset began %0d cycles into it", offset));
+      if (result_error[after] || result_waits[after] == 0)
+        fail($sformatf("read of 0x%03h after an APB reset: pslverr %0b after %0d wait states", next_address,
+                       result_error[after], result_waits[after]));
+    end
+    set_freeze(1'b0);
+    wait_updates(2);
     check_latencies();
   endtask
 
@@ -1560,7 +1709,8 @@ module tap_adapt_tb;
       "readback": return 90000;
       "commit", "codes_dither": return 50000;
       "workload": return 40000;
-      "apb_errors", "apb_reset", "gaps": return 15000;
+      "apb_reset": return 40000;
+      "apb_errors", "gaps": return 15000;
       default: return 30000;
     endcase
   endfunction
