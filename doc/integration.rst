@@ -8,12 +8,97 @@ Wi-Fi transceiver (tap_adapt_asap7) and the SiGe full-duplex front-end chip
 Views
 -----
 
-Neither level is routed yet, so no GDS or view has been handed off. The GDS
-will come from ``make final LEVEL=...``. The hand-off views (LEF, Liberty per
-corner, netlist, SPEF and SDC) will be written from the routed database, one
-corner to a session, so that each timing view carries its own corner's clock
-to output, and from an SDC without ``set_driving_cell``, because the abstract
-otherwise counts the port driver into every arc.
+``make views LEVEL=...`` writes the hand-off views of a level into
+``build/LEVEL/views`` from the routed database of its final stage.
+
+========================= ============================================================
+File                      Content
+========================= ============================================================
+``tap_adapt.gds``         the routed layout with fill, as the final stage wrote it
+``tap_adapt.lef``         abstract with the signal pins on their routing layers, VDD and
+                          VSS on M9 (ASAP7) or TopMetal2 (IHP), and an obstruction over
+                          the block on every layer that it uses
+``tap_adapt_CORNER.lib``  timing model of the functional mode at the kit's slow, typical
+                          and fast corner (CORNER is slow, typ or fast)
+``tap_adapt.v``           netlist without fill, tap and decap cells
+``tap_adapt_pg.v``        netlist of every cell with its supply pins and the VDD and VSS
+                          ports, for LVS
+``tap_adapt.spef``        parasitics of the routed layout at the nominal corner of the
+                          kit's extraction rules
+``tap_adapt_MODE.sdc``    constraints of the mode (func or shift) with the clock tree built
+========================= ============================================================
+
+Each timing model is written in an OpenROAD session of its own, with only the
+Liberty of its corner loaded. With several corners in one session, the model
+of the fast corner got the clock-to-output delays of the slow corner, which
+hides hold misses at the parent. All three models use the one nominal SPEF.
+The models and the SDC files are written from the mode's constraints without
+``set_driving_cell``, because a timing model otherwise counts the port driver
+into every arc of its port. The parent must therefore give the driver of each
+input in its own constraints. The SDC files keep the block's clocks,
+uncertainties, port delays, output loads, exceptions and 5% derating. There is
+no timing model of scan shift, which is timed flat from the netlist, the SPEF
+and ``tap_adapt_shift.sdc``.
+
+The logical netlist leaves out the cells without a signal pin, which are the
+fill, tap and decap cells. Tie cells and antenna diodes stay, since they drive
+or load nets that the SPEF names. The netlist with power pins holds every cell
+of the layout, because the decap cells contain transistors that LVS extracts.
+
+Read-back
+~~~~~~~~~
+
+``scripts/read_views.sh LEVEL [VIEWS]`` reads the views back in the tools that
+consume them. It fails on a missing or empty file, on any warning or error
+while a view is read, and on a report that it cannot parse. The kit's own
+Liberty and LEF warnings are left out. It prints a PASS or FAIL line for each
+item, then what was read and what was not.
+
+======================= ========= ==================================================
+View                    Tool      Check
+======================= ========= ==================================================
+LEF abstract            OpenROAD  macro of class BLOCK; a pin for each port of the
+                                  netlist, with its direction, and for VDD and VSS;
+                                  signal pins on routing layers up to M7 or Metal5,
+                                  supply pins on M9 or TopMetal2
+Liberty, each corner    OpenROAD  cell ``tap_adapt`` with a pin for each port and
+                                  supply; setup, hold and clock-to-output arcs of
+                                  ``clk`` and ``pclk``; an arc at every other port
+                                  that has a load and is not constant in the
+                                  functional mode
+netlist with power pins OpenROAD  linked against the kit's LEF cells; its ports are
+                                  the pins of the abstract; every supply pin of every
+                                  cell is on the port of its kind
+netlist                 OpenSTA   linked against the kit's slow and fast Liberty;
+                                  no load without a driver
+SPEF                    OpenSTA   every driver annotated except those without a
+                                  load, and none in part
+SDC, each mode          OpenSTA   clocks defined; ``report_checks -path_delay
+                                  min_max`` gives a setup and a hold path, and their
+                                  slack is printed
+======================= ========= ==================================================
+
+The drivers without a load are the unread sign-extension bits of the residual
+stream (``s_res_tdata[15:10]`` and ``s_res_tdata[31:26]``) and the outputs of
+the clock tree's dummy load cells. They have no net in the SPEF. ``scan_en``
+is held at 0 in the functional mode, so the models have no arc at it.
+
+The read-back does not read the GDS, on which the sign-off command runs DRC and
+LVS, and it runs no LVS on ``tap_adapt_pg.v``. It checks that the timing models
+have their arcs, not that their values agree with flat timing of the netlist.
+The slack that it prints is not judged, because the SPEF is nominal and the
+inputs have no driver. Sign-off judges timing with its own extraction.
+
+The figures of the read-back (pins by layer, arcs by clock, unannotated
+drivers, worst setup and hold slack of each mode) depend on the final runs and
+are not given here. ``scripts/read_views.sh LEVEL`` prints them.
+``tests/cases/read_views.sh`` removes a pin from the LEF abstract and cuts a
+Liberty model in half, and the read-back fails on each.
+
+The read-back was run on the views that ``make views`` wrote before the netlist
+with power pins was added. They fail it on the missing ``tap_adapt_pg.v`` and
+on the logical netlist, which lacked the ASAP7 tie cells and the IHP antenna
+diodes, so the views of both levels must be written again.
 
 Connections
 -----------

@@ -6,9 +6,9 @@
 #
 # Environment: VIEW_CORNER (slow, typ or fast), VIEW_MODE (func or shift),
 # VIEW_DIR (output folder), LEVEL, RESULTS_DIR and the flow's library lists.
-# Writes, for mode func, tap_adapt_CORNER.lib; at typ also tap_adapt.lef and
-# tap_adapt.v; for each mode tap_adapt_MODE.sdc, once, at typ.
-source flow/lib/cells.tcl
+# Writes, for mode func, tap_adapt_CORNER.lib; at typ also tap_adapt.lef,
+# tap_adapt.v and tap_adapt_pg.v, the netlist with power pins; for each mode
+# tap_adapt_MODE.sdc, once, at typ.
 
 foreach name {VIEW_CORNER VIEW_MODE VIEW_DIR LEVEL RESULTS_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -68,7 +68,12 @@ close $file
 set ::clock_tree_built 1
 read_sdc $copy
 
-set spef $::env(RESULTS_DIR)/6_final.spef
+# the corner's own extraction where the final report wrote one (IHP, RC
+# scaled as sign-off takes it), else the nominal one
+set spef $::env(RESULTS_DIR)/6_final_$corner.spef
+if {![file exists $spef]} {
+    set spef $::env(RESULTS_DIR)/6_final.spef
+}
 if {![file exists $spef]} {
     error "views: no parasitics at $spef"
 }
@@ -83,14 +88,27 @@ if {$corner eq "typ"} {
     puts "views: wrote $out/tap_adapt_$mode.sdc"
     if {$mode eq "func"} {
         write_abstract_lef -bloat_occupied_layers $out/tap_adapt.lef
-        # the netlist without fill, tap and decap cells
+
+        # the netlist without fill, tap and decap cells, told by having no
+        # signal pin; tie cells (ASAP7) and antenna diodes (IHP) are not of
+        # class CORE either, but they drive or load nets that the SPEF names
         set physical {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[is_physical_cell $inst]} {
-                lappend physical [[$inst getMaster] getName]
+        foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst getMaster}]] {
+            set signals 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    incr signals
+                }
+            }
+            if {$signals == 0} {
+                lappend physical [$master getName]
             }
         }
-        write_verilog -remove_cells [lsort -unique $physical] $out/tap_adapt.v
-        puts "views: wrote $out/tap_adapt.lef and $out/tap_adapt.v"
+        write_verilog -remove_cells $physical $out/tap_adapt.v
+
+        # the netlist for LVS keeps every cell, since the decap cells hold
+        # transistors that LVS extracts from the layout
+        write_verilog -include_pwr_gnd $out/tap_adapt_pg.v
+        puts "views: wrote $out/tap_adapt.lef, $out/tap_adapt.v and $out/tap_adapt_pg.v"
     }
 }
