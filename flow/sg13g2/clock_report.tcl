@@ -1,22 +1,3 @@
-# register clock pins below a clock net, through buffers and inverters, and
-# through clock gates too unless gates is 0
-proc clock_sinks {net {gates 1}} {
-    set sinks {}
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {[regexp {^sg13g2_(buf|inv)_} $master] || ($gates && $master eq "sg13g2_slgcp_1")} {
-            set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            if {$output ne ""} {
-                lappend sinks {*}[clock_sinks $output $gates]
-            }
-        } elseif {$master ne "sg13g2_slgcp_1"} {
-            lappend sinks $pin
-        }
-    }
-    return $sinks
-}
-
 set ::scenes {slow fast}
 
 # timing
