@@ -2,8 +2,8 @@ source flow/lib/cells.tcl
 
 # parasitics of each corner
 # the extraction rules hold one nominal corner, and sign-off takes maximum RC
-# at the slow corner and minimum at the fast one, about 11% either side
-foreach {corner factor} {slow 1.11 fast 0.89} {
+# at the slow corner and minimum at the fast one, 12% either side
+foreach {corner factor} {slow 1.12 fast 0.88} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
