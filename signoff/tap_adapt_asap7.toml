@@ -3,8 +3,8 @@ design = "designs/tap_adapt_asap7.json"
 
 [files]
 synth = "build/tap_adapt_asap7/results/1_2_yosys.v"
-odb = "build/tap_adapt_asap7/results/6_final.odb"
-gds = "build/tap_adapt_asap7/results/6_final.gds"
+odb = "build/tap_adapt_asap7/eco/results/6_final.odb"
+gds = "build/tap_adapt_asap7/eco/results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/tap_adapt_sg13g2.json"
 
 [files]
 synth = "build/tap_adapt_sg13g2/results/1_2_yosys.v"
-odb = "build/tap_adapt_sg13g2/results/6_final.odb"
-gds = "build/tap_adapt_sg13g2/results/6_final.gds"
+odb = "build/tap_adapt_sg13g2/eco/results/6_final.odb"
+gds = "build/tap_adapt_sg13g2/eco/results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -253,7 +253,8 @@ for {set round 0} {$round < 3} {incr round} {
 
 lappend lines [format "%d cells swapped, %d of them taken back for slew or capacitance" \
     [expr {[dict size $swapped] + $reverted}] $reverted] \
-    [format "%d drivers one flavour faster for slew" $sharpened] \
+    [format "%d drivers one flavour faster for slew, %d drivers still over a limit" $sharpened \
+        [llength [limit_drivers]]] \
     "after: [flavour_line]" "after: [timing_line]"
 set file [open $::env(REPORTS_DIR)/vt_swap.txt w]
 puts $file [join $lines \n]

@@ -1,0 +1,112 @@
+# extraction in this session would corrupt the wires that the router reads
+# back (dropped minimum-area patches on ASAP7, DRT-1010 non-orthogonal wires
+# at the IHP port pins), so the parasitics come from the final stage's SPEF
+source $::env(SCRIPTS_DIR)/load.tcl
+source flow/lib/cells.tcl
+
+foreach name {ECO_RESULTS_DIR ECO_REPORTS_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "eco: $name is not set"
+    }
+}
+set out $::env(ECO_RESULTS_DIR)
+set reports $::env(ECO_REPORTS_DIR)
+file mkdir $out $reports
+
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# parasitics of the routed wires, from the final stage
+foreach {corner file} $::eco_spef {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$file
+}
+
+proc timing_line {label} {
+    set text [format "%-7s" $label]
+    foreach {corner file} $::eco_spef {
+        append text [format "  %s setup WNS %.3f TNS %.3f hold WNS %.3f" $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner]]
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OBJECTS_DIR)/eco_checks.txt
+    append text [format "  slew %d cap %d fanout %d" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    return $text
+}
+
+set lines [list [timing_line before]]
+
+# where each cell stood, to find what the repairs change or move
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_physical_cell $inst]} continue
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+set before [snapshot]
+
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -sequence sizeup,swap -setup_margin $::eco_setup_margin -verbose
+repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+detailed_placement
+check_placement
+
+# nets of every cell that is new, resized or moved lose their wires
+set after [snapshot]
+set changed 0
+set touched {}
+dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    incr changed
+    foreach pin [[$block findInst $name] getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+lappend lines [format "%d cells new, resized or moved, %d nets routed again" $changed [dict size $touched]]
+global_route -end_incremental
+
+# the route stage's router settings
+set ::all_args [list -output_drc $reports/5_route_drc.rpt -output_maze $out/maze.log -verbose 1]
+foreach {variable option} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend ::all_args $option $::env($variable)
+    }
+}
+# fill before routing, as in the route stage
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route {*}$::all_args
+if {$::eco_antennas} {
+    # the fill leaves no site for a diode, so it comes out for each repair
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        remove_fillers
+        repair_antennas
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        detailed_route {*}$::all_args
+    }
+}
+check_placement
+
+lappend lines "timing after the ECO: the final report of the ECO's results"
+set file [open $reports/eco.txt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+orfs_write_db $out/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
