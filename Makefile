@@ -47,6 +47,22 @@ ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(KIT_DIR)/config.mk $
 	$(wildcard $(addprefix $(KIT_DIR)/,route*.tcl fastroute*.tcl))
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(KIT_DIR)/config.mk $(LIB_TCL) \
 	$(wildcard $(KIT_DIR)/final*.tcl)
+ECO_INPUTS := $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(KIT_DIR)/config.mk $(LIB_TCL) \
+	flow/eco.tcl $(KIT_DIR)/eco.tcl $(wildcard $(KIT_DIR)/final*.tcl)
+
+# the ECO's results folder, beside the flow's
+ECO := $(BUILD)/eco
+ECO_RESULTS := $(ECO)/results
+ECO_FOLDERS := ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO)/reports
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(KIT_DIR)/config.mk \
+	WORK_HOME=$(BUILD) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports \
+	OBJECTS_DIR=$(BUILD)/objects $(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES)
+
+# the database that sign-off, the own checks and the views read: the ECO
+# stage's, which repairs what the final stage leaves
+HANDOFF := $(ECO_RESULTS)
+HANDOFF_RUN := $(ECO_ORFS) run RUN_SCRIPT
+
 # a stage is redone only when the names or content of its input files or the
 # flow settings change, never for a file date
 define stage
@@ -61,8 +77,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final clean function early check-floorplan check-lanes \
-	check-reset check-scan check-power check-vt ci views signoff signoff-level
+.PHONY: synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
+	check-reset check-scan check-power check-vt ci views signoff signoff-level power-corners integration-figures
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,\
@@ -85,6 +101,13 @@ route: cts
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,do-finish do-gds,)
 
+# repairs on the routed database (flow/eco.tcl), then the final report and
+# GDS of its result in build/LEVEL/eco
+eco: final
+	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULTS)/6_final.gds,\
+		run RUN_SCRIPT=$(KIT_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_FOLDERS),\
+		$(ECO_ORFS) VT_RECOVERY=done do-6_report do-gds &&)
+
 clean:
 	rm -rf $(BUILD)
 
@@ -101,8 +124,9 @@ check-floorplan: place
 check-lanes:
 	scripts/check_lanes.sh
 
-# the own checks read the routed database once there is one, else the placed one
-CHECK_DB = $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
+# the own checks read the database after the ECO stage once there is one,
+# else the placed one
+CHECK_DB = $(firstword $(wildcard $(HANDOFF)/6_final.odb) $(RESULTS)/3_place.odb)
 
 check-reset: place
 	scripts/check_reset.sh $(LEVEL) rtl $(CHECK_DB)
@@ -119,40 +143,76 @@ check-vt: place
 ci:
 	scripts/ci.sh
 
+# power at the slow, typical and fast corners of the handed-off database,
+# from the same netlist simulation and windows as check-power
+power-corners: eco
+	@mkdir -p build/power
+	scripts/power_corners.sh $(LEVEL) $(HANDOFF)/6_final.odb >build/power/$(LEVEL).txt; \
+		status=$$?; cat build/power/$(LEVEL).txt; exit $$status
+
+# the run figures of the integration notes, from both levels' sign-off reports
+integration-figures:
+	python3 scripts/integration_figures.py --output doc/integration_figures.rst \
+		$(foreach level,$(SIGNOFF_LEVELS),--level $(level) build/signoff/$(level)/report.json \
+		build/power/$(level).txt $(shell git describe --always --dirty --abbrev=7))
+
 # hand-off views of the routed level, each corner and mode in an openroad
 # session of its own (scripts/views.tcl says why)
 VIEWS := $(BUILD)/views
-views: final
+views: eco
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DIR=$(abspath $(VIEWS)) \
-			$(RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_func_$$corner || exit 1; \
+			$(HANDOFF_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_func_$$corner || exit 1; \
 	done
 	VIEW_CORNER=typ VIEW_MODE=shift VIEW_DIR=$(abspath $(VIEWS)) \
-		$(RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_shift_typ
-	cp $(RESULTS)/6_final.gds $(VIEWS)/tap_adapt.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/tap_adapt.spef
-	@for view in tap_adapt.gds tap_adapt.lef tap_adapt.v tap_adapt.spef tap_adapt_func.sdc tap_adapt_shift.sdc \
-		tap_adapt_slow.lib tap_adapt_typ.lib tap_adapt_fast.lib; do \
+		$(HANDOFF_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_shift_typ
+	cp $(HANDOFF)/6_final.gds $(VIEWS)/tap_adapt.gds
+	cp $(HANDOFF)/6_final.spef $(VIEWS)/tap_adapt.spef
+	@for view in tap_adapt.gds tap_adapt.lef tap_adapt.v tap_adapt_pg.v tap_adapt.spef tap_adapt_func.sdc \
+		tap_adapt_shift.sdc tap_adapt_slow.lib tap_adapt_typ.lib tap_adapt_fast.lib; do \
 		test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; done
+	scripts/read_views.sh $(LEVEL) $(VIEWS)
 	@echo "views: $(VIEWS)"
 
 # one level to GDS, the full sign-off run and the own checks on its routed
 # database; each step runs even when one before it fails, and the target
 # fails if any did
-signoff-level: final
+signoff-level: eco
 	@failed=0; \
 	signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --record --out build/signoff/$(LEVEL) || failed=1; \
-	for check in check-reset check-scan check-power check-vt; do \
+	for check in check-reset check-scan check-power check-vt power-corners; do \
 		if [ $$check = check-vt ] && [ $(KIT) != asap7 ]; then continue; fi; \
 		$(MAKE) --no-print-directory $$check LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) || failed=1; \
 	done; \
 	exit $$failed
 
-# every level from the checkout to GDS, then the sign-off run and own checks
+# every level from the checkout to GDS, then the sign-off run and own checks,
+# both levels side by side, each at the thread count of its recorded runs,
+# since detailed routing does not repeat exactly at another count
+SIGNOFF_THREADS_tap_adapt_asap7 := 8
+SIGNOFF_THREADS_tap_adapt_sg13g2 := 6
+SIGNOFF_LEVELS := tap_adapt_asap7 tap_adapt_sg13g2
+
 signoff:
-	@failed=0; \
-	for level in tap_adapt_asap7 tap_adapt_sg13g2; do \
-		$(MAKE) --no-print-directory signoff-level LEVEL=$$level NUM_CORES=$(NUM_CORES) || failed=1; \
+	@mkdir -p build/signoff
+	@failed=0; pids=; \
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory signoff-level LEVEL=$(level) \
+		NUM_CORES=$(SIGNOFF_THREADS_$(level)) >build/signoff/$(level).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(MAKE) --no-print-directory integration-figures || failed=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+		echo "== $$level"; grep -E "^(SIGNOFF|PASS|FAIL|check_|power_corners)" build/signoff/$$level.log || true; \
 	done; \
+	exit $$failed
+
+# the release bars on the levels that make signoff built and recorded:
+# nothing may be open, and the figures are compared with runs/signoff.csv
+release:
+	@mkdir -p build/signoff
+	@failed=0; pids=; \
+	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --release -j $(SIGNOFF_THREADS_$(level)) \
+		--out build/signoff/$(level).release >build/signoff/$(level).release.log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; tail -n 1 build/signoff/$$level.release.log; done; \
 	exit $$failed

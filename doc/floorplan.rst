@@ -21,19 +21,24 @@ mux-heavy datapaths.
 Outline
 -------
 
-The core is a 1.5:1 rectangle whose area is the synthesized cell area at the
-starting utilization:
+The die is a 1.5:1 rectangle. The core's area is the synthesized cell area
+at the starting utilization, and its shape is chosen so that the core plus
+its margin on each side gives the 1.5:1 die (``CORE_ASPECT_RATIO``, the
+core's height over its width, in ``flow/KIT/config.mk``). The figures are
+those of the floorplan stage, with the core snapped to the rows and sites:
 
-================= ============= ============ ============== ===================
-Level             Cell area     Utilization  Core area      Core (w x h)
-================= ============= ============ ============== ===================
-tap_adapt_asap7   4,413 um2     54%          8,172 um2      110.6 x 73.4 um
-tap_adapt_sg13g2  500,947 um2   52%          963,360 um2    1,201.4 x 797.6 um
-================= ============= ============ ============== ===================
+================= =========== ============ =========================== ========================
+Level             Cell area   Utilization  Die (w x h), area            Core (w x h), area
+================= =========== ============ =========================== ========================
+tap_adapt_asap7   4,394 um2   54%          115.479 x 76.985 um,         111.402 x 72.630 um,
+                                           8,890.2 um2                  8,091.1 um2
+tap_adapt_sg13g2  500,595 um2 52%          1,251.680 x 834.500 um,      1,211.520 x 790.020 um,
+                                           1,044,527 um2                957,125 um2
+================= =========== ============ =========================== ========================
 
 The ASAP7 core has a 2 um margin to the die. The IHP core sits 20 um inside
-the die for the power ring. Both outlines come from the trial synthesis at 4
-lanes and are fixed at RTL freeze.
+the die for the power ring. The die limits of the specification are 8,900 um2
+and 1,045,000 um2, with a width over height of 1.49 to 1.51.
 
 Bands
 -----

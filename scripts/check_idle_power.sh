@@ -29,15 +29,10 @@ finish() {
     exit 0
 }
 
+source scripts/power_traces.sh
+
 # level settings
-if ! read -r kit period sdc bench_files workload_arguments idle_arguments < <(python3 -c '
-import json, sys
-design = json.load(open(sys.argv[1]))
-bench = design["bench"]
-runs = {entry.split()[0]: entry.replace(" ", ",") for entry in bench["plusargs"]}
-print(design["platform"], design["clocks"][0]["period_ns"], design["flow"]["sdc"][0], ",".join(bench["files"]),
-      runs["+test=workload"], runs["+test=idle"])
-' "designs/$level.json"); then
+if ! read_power_settings "$level"; then
     item FAIL "$level: settings not read from designs/$level.json"
     finish
 fi
@@ -47,57 +42,11 @@ if [ ! -f "$targets" ]; then
 fi
 source scripts/kit_cells.sh
 
-# netlist
-if ! cp "$database" "$work/design.odb"; then
-    item FAIL "$level: database $database not read"
+# netlist, simulation and traces
+if ! write_power_traces "$level" "$database" "$work"; then
+    item FAIL "$trace_fault"
     finish
 fi
-DATABASE=$work/design.odb NETLIST=$work/netlist.v timeout 900 openroad -exit -no_splash -threads 1 \
-    scripts/write_netlist.tcl >"$work/netlist.log" 2>&1
-if [ ! -s "$work/netlist.v" ] || ! write_cell_models "$work/netlist.v" "$work/cells.v" >"$work/cells.log" 2>&1; then
-    item FAIL "$level: netlist or cell models not written, see $work/netlist.log and $work/cells.log"
-    finish
-fi
-
-# the testbench on the netlist, traced only where power_trace.sv asks
-if ! timeout 2400 verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-        --top-module power_trace -Mdir "$work/build" ${bench_files//,/ } scripts/power_trace.sv "$work/netlist.v" \
-        "$work/cells.v" >"$work/build.log" 2>&1; then
-    item FAIL "$level: Verilator build failed, see $work/build.log"
-    finish
-fi
-
-# each run goes twice, first to print its window and then to trace it, and
-# takes the same course both times because the bench is seeded
-for run in workload idle; do
-    arguments=${run}_arguments
-    arguments="${!arguments//,/ } +period_ns=$period"
-    figure=$([ $run = workload ] && echo power || echo idle)
-    timeout 1800 "$work/build/Vpower_trace" $arguments >"$work/$run.log" 2>&1
-    from=$(awk -v name="${figure}_from_ns" '$1 == "FIGURE" && $2 == name { print $3 }' "$work/$run.log")
-    to=$(awk -v name="${figure}_to_ns" '$1 == "FIGURE" && $2 == name { print $3 }' "$work/$run.log")
-    if ! grep -q '^BENCH PASS' "$work/$run.log"; then
-        item FAIL "$level $run: the bench did not pass on the netlist, see $work/$run.log"
-        finish
-    fi
-    if [ -z "$from" ] || [ -z "$to" ]; then
-        item FAIL "$level $run: no window printed, see $work/$run.log"
-        finish
-    fi
-    timeout 1800 "$work/build/Vpower_trace" $arguments +trace_from_ns="$from" +trace_to_ns="$to" \
-        +trace_file="$work/$run.vcd" >"$work/$run.trace.log" 2>&1
-    if [ ! -s "$work/$run.vcd" ]; then
-        item FAIL "$level $run: no trace written, see $work/$run.trace.log"
-        finish
-    fi
-    # read_vcd stops on the bench's real variables
-    if ! python3 scripts/vcd_strip_reals.py "$work/$run.vcd" "$work/$run.design.vcd" >>"$work/$run.trace.log" 2>&1; then
-        item FAIL "$level $run: trace not read, see $work/$run.trace.log"
-        finish
-    fi
-    mv "$work/$run.design.vcd" "$work/$run.vcd"
-    declare "${run}_window=$from to $to ns"
-done
 
 # gated share and power at the typical corner
 DATABASE=$work/design.odb LIBERTY="$typical_libraries" SDC=$sdc TARGETS=$targets GATE_PATTERN=$gate_pattern \
