@@ -49,7 +49,9 @@ set before [snapshot]
 
 remove_fillers
 global_route -start_incremental
-repair_design
+if {$::eco_repair_design} {
+    repair_design
+}
 repair_timing -setup -sequence sizeup,swap -setup_margin $::eco_setup_margin -verbose
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 detailed_placement
@@ -110,3 +112,4 @@ puts [join $lines \n]
 
 orfs_write_db $out/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_final.sdc
