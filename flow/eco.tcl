@@ -49,8 +49,42 @@ set before [snapshot]
 
 remove_fillers
 global_route -start_incremental
-if {$::eco_repair_design} {
-    repair_design
+
+# slew misses split
+# repair_design times the routed nets by wire-load models here (EST-0027) and
+# changed nothing on an ASAP7 net of 73 loads whose far pins missed the slow
+# corner's slew limit behind a BUFx24 at SLVT, so the loads over the limit get
+# a buffer of the driver's kind at their centroid
+set split_nets 0
+if {$::eco_split_slew} {
+    report_check_types -max_slew -violators > $::env(OBJECTS_DIR)/eco_slew.txt
+    set file [open $::env(OBJECTS_DIR)/eco_slew.txt]
+    set over {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {$pin ne "" && [get_property $pin direction] eq "input"} {
+                dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+        }
+    }
+    close $file
+    dict for {net pins} $over {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+        set xs 0
+        set ys 0
+        set loads [lmap pin $pins {sta::sta_to_db_pin $pin}]
+        foreach load $loads {
+            set location [[$load getInst] getLocation]
+            incr xs [lindex $location 0]
+            incr ys [lindex $location 1]
+        }
+        insert_buffer -buffer_cell [get_property $driver ref_name] -load_pins $pins \
+            -buffer_name eco_slew_buffer_$split_nets -net_name eco_slew_net_$split_nets
+        set buffer [[[lindex $loads 0] getNet] getFirstOutput]
+        [$buffer getInst] setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+        incr split_nets
+    }
 }
 repair_timing -setup -sequence sizeup,swap -setup_margin $::eco_setup_margin -verbose
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
@@ -77,7 +111,8 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-lappend lines [format "%d cells new, resized or moved, %d nets routed again" $changed [dict size $touched]]
+lappend lines [format "%d nets split for slew, %d cells new, resized or moved, %d nets routed again" \
+    $split_nets $changed [dict size $touched]]
 global_route -end_incremental
 
 # the route stage's router settings
