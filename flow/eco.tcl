@@ -147,4 +147,6 @@ puts [join $lines \n]
 
 orfs_write_db $out/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_final.sdc
+if {[file normalize $::env(RESULTS_DIR)] ne [file normalize $out]} {
+    file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_final.sdc
+}

@@ -6,7 +6,7 @@ set ::eco_spef {slow 6_final_slow.spef fast 6_final_fast.spef}
 # whose new wires the SPEF did not cover, and one then drove 0.22 pF
 # (-1.14 ns), so the ECO repairs timing only
 set ::eco_split_slew 0
-set ::eco_setup_margin 0.1
+set ::eco_setup_margin 0.2
 set ::eco_hold_margin 0.05
 set ::eco_antennas 1
 source flow/eco.tcl
