@@ -58,15 +58,6 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(BUILD) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports \
 	OBJECTS_DIR=$(BUILD)/objects $(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES)
 
-# a second ECO round on IHP, on the first round's database and SPEF, since
-# rerouting the first round's changes took back 0.2 ns of what it repaired
-ifeq ($(KIT),sg13g2)
-ECO_AGAIN := $(ECO_ORFS) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO)/logs_2 REPORTS_DIR=$(ECO)/reports_2 \
-	run RUN_SCRIPT=$(KIT_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco_2 \
-	ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO)/reports_2 && \
-	$(ECO_ORFS) VT_RECOVERY=done do-6_report do-gds &&
-endif
-
 # the database that sign-off, the own checks and the views read: the ECO
 # stage's, which repairs what the final stage leaves
 HANDOFF := $(ECO_RESULTS)
@@ -115,7 +106,7 @@ final: route
 eco: final
 	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULTS)/6_final.gds,\
 		run RUN_SCRIPT=$(KIT_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_FOLDERS),\
-		$(ECO_ORFS) VT_RECOVERY=done do-6_report do-gds && $(ECO_AGAIN))
+		$(ECO_ORFS) VT_RECOVERY=done do-6_report do-gds &&)
 
 clean:
 	rm -rf $(BUILD)
