@@ -180,6 +180,9 @@ views: eco
 # fails if any did
 signoff-level: eco
 	@failed=0; \
+	if ! tail -n +2 signoff/$(LEVEL).sources.toml | cmp -s - $(REPORTS)/power_sources.toml; then \
+		echo "FAIL power sources: signoff/$(LEVEL).sources.toml is not $(REPORTS)/power_sources.toml"; failed=1; \
+	fi; \
 	signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --record --out build/signoff/$(LEVEL) || failed=1; \
 	for check in check-reset check-scan check-power check-vt power-corners; do \
 		if [ $$check = check-vt ] && [ $(KIT) != asap7 ]; then continue; fi; \

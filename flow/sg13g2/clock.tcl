@@ -179,21 +179,30 @@ puts "$removed delay buffers removed"
 # the threshold sum, a 32-bit ripple adder from the configuration deadband,
 # took 5.7 ns at the slow corner with global-route wires, more than the period
 # less setup and uncertainty, while the compare that the threshold registers
-# launch had 2 ns to spare; their leaf nets get a buffer in front of those
-# registers, a level at a time, until they come 0.5 ns later
+# launch had 2 ns to spare; their leaf nets get a chain of buffers in front of
+# those registers, a level at a time, until they come 0.5 ns later. The
+# buffer next to the registers is an sg13g2_buf_4, since sg13g2_buf_1 there
+# left 136 clock pins at 203 ps of slew against 150 ps at the typical corner;
+# the levels before it drive one buffer each.
 set thresholds [get_pins -hierarchical u_update/gen_component*threshold_q*/CLK]
 set start [mean_arrival $thresholds]
+set leaves {}
+foreach pin $thresholds {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set fronts [dict values $leaves]
 set delayed 0
-for {set level 0} {$level < 4 && [mean_arrival $thresholds] < $start + 0.5} {incr level} {
-    set leaves {}
-    foreach pin $thresholds {
-        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    dict for {net pins} $leaves {
-        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins \
+for {set level 0} {$level < 6 && [mean_arrival $thresholds] < $start + 0.5} {incr level} {
+    set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_1"}]
+    set next {}
+    foreach pins $fronts {
+        insert_buffer -buffer_cell $cell -load_pins $pins \
             -buffer_name threshold_clock_buffer_$delayed -net_name threshold_clock_net_$delayed
+        set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+        lappend next [get_pins [$buffer getName]/A]
         incr delayed
     }
+    set fronts $next
     estimate_parasitics -placement
 }
 puts [format "%d buffers delay the update thresholds by %.3f ns" $delayed [expr {[mean_arrival $thresholds] - $start}]]
