@@ -178,7 +178,7 @@ given below.
      - after placement: no unconstrained endpoint, no constraint pattern that matches nothing, no unconnected supply pin, each supply net in one piece
      - tap output delays removed (224 unconstrained endpoints); ``s_rez_*`` in the shift SDC; 1,972 supply pins left open by repair buffers (a flow fault, since fixed)
    * - ``scripts/check_floorplan.tcl``
-     - placed outline 1.5:1, utilization overall and by band, pin sides and tap pins by lane row, clocks at the south middle, routing-layer setting and pin layers, read multiplexers in the east band, every clock-gate test pin on ``scan_en``, eight chains by clock domain, balanced, synchroniser first stages left out, no macros
+     - die outline 1.49:1 to 1.51:1, utilization overall and by band, pin sides and tap pins by lane row, clocks at the south middle, routing-layer setting and pin layers, read multiplexers in the east band, every clock-gate test pin on ``scan_en``, eight chains by clock domain, balanced, synchroniser first stages left out, no macros
      - ``tests/cases/check_floorplan.sh LEVEL``: wrong targets, database edits (moved pins and cells, an open test pin, a reclocked flop, a bridged chain), a missing database
    * - ``scripts/check_reset.sh``
      - four-state simulation (Icarus) of the RTL and of a netlist: after each reset alone, with every other input unknown, ``tap_i``, ``tap_q``, ``pready``, ``pslverr`` and ``prdata`` are known
@@ -192,6 +192,15 @@ given below.
    * - ``scripts/check_vt_mix.sh``
      - ASAP7 cell count by Vt: at least 35% RVT, at most 28% SLVT
      - ``tests/cases/check_vt_mix.sh``: a targets file that cannot be met
+   * - ``scripts/power_corners.sh``
+     - workload and idle power and leakage at the slow, typical and fast corners, from the simulation and trace windows of ``check_idle_power.sh`` (``scripts/power_traces.sh``); fails on a missing input, a failed simulation, a cell without a model, unread activity or an unread figure
+     - ``tests/cases/power_corners.sh LEVEL``: a database cut off after 1 MB
+   * - ``scripts/read_views.sh``
+     - the hand-off views read back: LEF and each Liberty in OpenROAD, the netlist with the kit's Liberty and the SPEF in OpenSTA, the power netlist's supply pins
+     - ``tests/cases/read_views.sh LEVEL``: a LEF pin removed, a Liberty cut in half
+   * - ``make signoff-level`` (sources step)
+     - ``signoff/LEVEL.sources.toml``, the sign-off configuration's feed points, is the copy of the floorplan stage's ``reports/power_sources.toml`` below its first line
+     - the IHP file of the old outline against the report of the 1.5:1 outline: ``cmp`` stops at line 2
    * - ``scripts/vcd_strip_reals.py`` (inside ``check_idle_power.sh``)
      - the trace without the bench's real variables, on which OpenSTA's ``read_vcd`` stopped (``stoll``) on the routed databases
      - ``tests/cases/vcd_strip_reals.sh``: a trace without ``$enddefinitions``

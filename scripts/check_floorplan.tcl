@@ -204,7 +204,12 @@ check "tap pins by lane row" {
                 }
                 set box [$bterm getBBox]
                 set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                if {$y < [$row yMin] || $y > [$row yMax]} {
+                # pins spread over a lane's share of the core height move to
+                # the nearest track, and the lane regions end on row edges, so
+                # a pin may sit up to one track pitch beyond its region
+                set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+                set pitch [lindex [[$block findTrackGrid $layer] getGridPatternY 0] 2]
+                if {$y < [$row yMin] - $pitch || $y > [$row yMax] + $pitch} {
                     lappend off [format "%s (tap %d) at y %.2f um" [$bterm getName] $tap [expr {double($y) / $dbu}]]
                 }
                 incr count
