@@ -69,7 +69,7 @@ mkdir -p "$work/targets"
 cp "flow/$kit/config.mk" "$work/targets/"
 cat "flow/$kit/floorplan_targets.tcl" tests/cases/floorplan_wrong_targets.tcl >"$work/targets/floorplan_targets.tcl"
 run_check "$work/targets/config.mk" "$work/placed" targets
-expect_failure targets $? "core outline" "core utilization" "regions" "region lane_0 utilization" "west pins" \
+expect_failure targets $? "die outline" "core utilization" "regions" "region lane_0 utilization" "west pins" \
     "pins without a side" "power strap top layer" "scan chain balance"
 
 # pins, gradient cells and scan broken on a copy of the database
