@@ -40,41 +40,35 @@ proc clock_arrival {pin} {
 }
 
 # the registers that take an input port or drive an output port, through
-# port, hold and repair buffers and inverters
+# up to four levels of any combinational cell, as sign-off counts port
+# registers; through buffers and inverters alone, the valid registers behind
+# their synchronous-reset gates were missed and came out 170 ps early
 proc port_registers {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
     set registers {}
-    if {[$bterm getIoType] eq "INPUT"} {
-        set nets [list [$bterm getNet]]
-        while {[llength $nets]} {
-            set next {}
-            foreach net $nets {
-                foreach pin [$net getITerms] {
-                    set inst [$pin getInst]
-                    if {![$pin isInputSignal]} continue
-                    if {[[$inst getMaster] isSequential]} {
-                        lappend registers $inst
-                    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                        lappend next [[$inst findITerm Y] getNet]
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                if {$forward ? ![$pin isInputSignal] : ![$pin isOutputSignal]} continue
+                set inst [$pin getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    lappend registers $inst
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"
+                        && [[$other getNet] getSigType] ni {POWER GROUND CLOCK}} {
+                        lappend next [$other getNet]
                     }
                 }
             }
-            set nets $next
         }
-    } else {
-        set net [$bterm getNet]
-        while {[set driver [$net getFirstOutput]] ne "NULL"} {
-            set inst [$driver getInst]
-            if {[[$inst getMaster] isSequential]} {
-                lappend registers $inst
-                break
-            } elseif {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                break
-            }
-            set net [[$inst findITerm A] getNet]
-        }
+        set nets [lsort -unique $next]
     }
-    return $registers
+    return [lsort -unique $registers]
 }
 
 # those of the register clock pins given that belong to registers at the
