@@ -27,4 +27,17 @@ tap_adapt_asap7  27891ec RTL, a5c7afa flow  sign-off   +0.0151     0.000     +0.
 tap_adapt_sg13g2 27891ec RTL, a5c7afa flow  global rt. -0.313      -5.687    +0.051     0          --       695,525      route_signoff.rst
 tap_adapt_sg13g2 27891ec RTL, a5c7afa flow  final      -0.335      -3.432    +0.020     0          0        695,525      route_signoff.rst
 tap_adapt_sg13g2 27891ec RTL, a5c7afa flow  sign-off   -0.357      -4.097    +0.0176    --         pass     695,880      route_signoff.rst
+tap_adapt_asap7  65ee126, 1.5:1 die          global rt. 0.000       0.000     +0.010     0          --       5,043        closure.rst
+tap_adapt_asap7  65ee126, 1.5:1 die          final      +0.015      0.000     +0.0015    0          0        5,043        closure.rst
+tap_adapt_asap7  ebe8174, make signoff       ECO        +0.0149     0.000     +0.0011    0          0        5,043        closure.rst
+tap_adapt_asap7  ebe8174, make signoff       sign-off   +0.0149     0.000     +0.0022    --         pass     5,043        closure.rst
+tap_adapt_sg13g2 thresholds 0.48 ns later    global rt. +0.011      0.000     +0.044     0          --       702,256      closure.rst
+tap_adapt_sg13g2 thresholds 0.48 ns later    final      -0.262      -2.586    -0.005     0          0        702,256      closure.rst
+tap_adapt_sg13g2 estimates at sign-off RC    global rt. -0.143      -3.267    +0.044     0          --       698,149      closure.rst
+tap_adapt_sg13g2 estimates at sign-off RC    final      -0.178      -0.276    -0.004     0          0        698,149      closure.rst
+tap_adapt_sg13g2 ebe8174, make signoff       ECO        +0.151      0.000     +0.048     0          0        700,489      closure.rst
+tap_adapt_sg13g2 5f06bc4, signoff-level      global rt. -0.234      -4.266    +0.047     0          --       699,814      closure.rst
+tap_adapt_sg13g2 5f06bc4, signoff-level      final      -0.023      -0.023    +0.024     0          0        699,814      closure.rst
+tap_adapt_sg13g2 5f06bc4, signoff-level      ECO        +0.172      0.000     +0.043     0          0        700,563      closure.rst
+tap_adapt_sg13g2 5f06bc4, signoff-level      sign-off   +0.1735     0.000     +0.0420    --         pass     700,797      closure.rst
 ================ ========================== ========== =========== ========= ========== ========== ======== ============ ======================

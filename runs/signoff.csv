@@ -27,17 +27,18 @@ tap_adapt_sg13g2,bench_power_from_ns,27527
 tap_adapt_sg13g2,bench_power_to_ns,106176
 tap_adapt_sg13g2,bench_sweep_cycles,4352
 tap_adapt_sg13g2,bench_update_latency,7
-tap_adapt_sg13g2,cell_area_um2,695884
-tap_adapt_sg13g2,core_area_um2,958245
-tap_adapt_sg13g2,die_area_um2,1.04439e+06
+tap_adapt_sg13g2,cell_area_um2,700797
+tap_adapt_sg13g2,core_area_um2,957125
+tap_adapt_sg13g2,die_area_um2,1.04453e+06
+tap_adapt_sg13g2,die_aspect,1.49992
 tap_adapt_sg13g2,excepted_endpoints,940
 tap_adapt_sg13g2,exceptions,14
-tap_adapt_sg13g2,hold_slack_ns,0.017572
+tap_adapt_sg13g2,hold_slack_ns,0.041972
 tap_adapt_sg13g2,max_delays_ns,6
 tap_adapt_sg13g2,period_ns,6.024
-tap_adapt_sg13g2,power_mw,60.2781
-tap_adapt_sg13g2,setup_slack_ns,-0.357417
+tap_adapt_sg13g2,power_mw,59.925
+tap_adapt_sg13g2,setup_slack_ns,0.173473
 tap_adapt_sg13g2,sweep_cycles_at_8_lanes,2176
 tap_adapt_sg13g2,synth_cells,38355
 tap_adapt_sg13g2,timed_endpoints,18222
-tap_adapt_sg13g2,wire_length_um,1.92517e+06
+tap_adapt_sg13g2,wire_length_um,1.89533e+06

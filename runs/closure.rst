@@ -1,0 +1,181 @@
+Closure at the 1.5:1 outline
+============================
+
+Both levels were rebuilt on the RTL of the freeze (27891ec) after the die was
+made 1.5:1 (commit 65ee126, ``runs/outlines.rst``). ASAP7 ran at
+``NUM_CORES=8`` and IHP at 6, the counts that ``make signoff`` pins. Timing is
+setup at the slow corner and hold at the fast corner, in ns, from the flow's
+own reports (``reports/clock_tree.txt``, ``global_route.txt``, ``final.txt``)
+unless a line says otherwise.
+
+IHP: the cause of the setup miss
+--------------------------------
+
+The routed block of flow a5c7afa missed setup by 0.357 ns at sign-off. Read
+with the final stage's SPEF at 1.11 times nominal RC, its worst paths all
+started at configuration registers::
+
+    u_config/lane_delay[18]  -> gen_lane[3].u_lane/sample_c2[2]                   -0.33
+    u_config/update_deadband[5] -> u_update/gen_component[1].threshold_q[30]      -0.07
+    u_config/update_dither_en -> u_update/gen_component[4].dither_scaled_q[18]    -0.03
+
+and had three causes:
+
+* The clock. The tree builder had put eight ``delaybuf`` cells
+  (``delaybuf_32`` to ``_36``, ``delaybuf_31``, ``u_config/delaybuf_28`` to
+  ``_30``) ahead of the configuration gate ``u_config/_476_``, whose registers
+  then arrived at 2.61 to 2.67 ns, against 2.19 to 2.25 ns at the lane
+  registers that they feed. The clock's skew was 0.456 ns.
+* Weak drivers of long wires. One ``sg13g2_nor2_1`` in a select drove 0.093
+  pF into lane 3 (0.966 ns in one stage), behind four levels of
+  ``sg13g2_buf_1`` fan-out buffers.
+* RC. The same database read -0.011 ns with the nominal SPEF and -0.33 ns with
+  RC 11% higher: these paths are mostly wire. The flow estimated and repaired
+  at nominal RC, and sign-off times the slow corner at 1.12 times nominal.
+
+The update thresholds, ``threshold_q <= deadband + dither_scaled_q``, are a
+32-bit ripple sum of alternating ``nand2`` and ``nand3`` cells after
+synthesis with ``ABC_AREA = 1``: 5.68 ns of data at global route, more than
+the 6.024 ns period less setup (0.35 ns) and uncertainty (0.15 ns).
+
+IHP runs
+--------
+
+================================ =========== ================ ================ ===========================
+Run                              Tree        Global route     Final            Next
+================================ =========== ================ ================ ===========================
+a5c7afa flow, old outline        +0.101      -0.313 / -5.687  -0.335 / -3.432  (the starting point)
+1: delay buffers removed,        +0.264      -0.305 / -1.562  not routed       112 rebuffer cells in
+margin 0.4 ns after the tree                                                   chains, 28 in a row (3.4 ns)
+2: no rebuffering after the      +0.166      -0.333 / -4.466  not routed       the threshold sum is the
+tree, chains removed                                                           worst path
+3: configuration registers       --          -0.318 (repair)  not routed       killed before the report
+to the earliest register
+4: thresholds 0.484 ns later     +0.264      +0.011 / 0.000   -0.262 / -2.586  select and dither paths
+(160 ``sg13g2_buf_1``)                                        hold -0.005      lose 0.27 ns to RC
+5: configuration gates moved up  --          -0.032 / -0.033  not routed       dropped, no gain
+the tree (2 moves)
+6: estimates at sign-off RC      +0.034      -0.143 / -3.267  -0.178 / -0.276  kept; ECO for the rest
+(1.11 and 0.89 per corner)                                    hold -0.004
+================================ =========== ================ ================ ===========================
+
+Rows give WNS / TNS. Runs 1 to 4 estimate at nominal RC, run 6 at the scaled
+RC, so its global-route figure reads the sign-off corner. Kept: the delay
+buffers off late subtrees (skew 0.456 to 0.331 ns, mean 2.391 to 2.262 ns at
+the tree), the 0.5 ns of useful skew on the thresholds, whose compare has 2 ns
+to spare (``flow/sg13g2/clock.tcl``), and the scaled estimates
+(``flow/sg13g2/rc.tcl``). Timing-driven global placement and a copy of each
+lane's delay register in each segment row were not tried: the first would
+need the floorplan's port buffers held by hand, and the second is an RTL
+change, for which the die limit of 1,045,000 um2 leaves 470 um2.
+
+The ECO stage
+-------------
+
+The separate ECO stage of f927353 had started its incremental routing from
+311,000 router markers on IHP and stopped on DRT-1010. Its steps were run
+again on the IHP database of a5c7afa without any edit: with
+``extract_parasitics`` in the session the router stopped at once::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1241.28, 809.34) end=(1224, 809.76), layer Metal3 on net tap_q[8]
+
+and with the final stage's SPEF read instead it gave 190 markers after its
+first pass, as a normal round does. ``flow/eco.tcl`` reads the SPEF.
+
+On run 4's database (-0.262 ns) the ECO first used ``repair_design`` too. It
+split the five nets that the flow counts over IHP's fanout limit of 8, each
+because of antenna diodes, which sign-off leaves out. The SPEF did not cover
+the new wires, and after routing one ``sg13g2_buf_1`` drove 0.22 pF::
+
+    fanout9379/X (sg13g2_buf_1)   0.222 pF   1.401 ns slew   1.220 ns
+    slow setup WNS -1.140 TNS -57.220
+
+so IHP's ECO repairs timing only. Without it, with a 0.1 ns margin, the
+same database was repaired to +0.096 ns on the SPEF (41 cells resized, 14 pin
+swaps, 25 hold buffers, antennas clean after one more round) and read
+-0.103 ns (TNS -0.401 ns) after rerouting and extraction at 1.12 times
+nominal RC. The margin is now 0.2 ns.
+
+On ASAP7, ``repair_design`` in the ECO session times routed nets by
+wire-load models (``EST-0027``) and left the one slew miss unchanged. The ECO
+now splits each net whose far loads miss the slew limit, with a buffer of the
+driver's kind at their centroid. With the flow's 10 ps hold margin the ECO
+added 87 hold buffers on scan paths and took 12 minutes a routing pass, so it
+mends only hold below 0.
+
+ASAP7
+-----
+
+The ASAP7 level was rebuilt on the new outline with the flow of a5c7afa:
+
+==================================== ================ ================ =========================
+Run                                  Global route     Final            Slew misses (final)
+==================================== ================ ================ =========================
+65ee126                              0.0 / 0.0,       +15.0 ps,        24 pins, 341 ps against
+                                     hold +10.0 ps    hold +1.5 ps     320 ps
+65ee126 with ``SLEW_MARGIN = 10``    0.0 / 0.0,       +15.0 ps,        33 pins, 367 ps (taken
+                                     hold +10.0 ps    hold +2.8 ps     back)
+==================================== ================ ================ =========================
+
+Every miss is a load of one net, ``u_gradient/net2869``: a ``BUFx24`` at
+SLVT, the strongest driver of its footprint, with 73 ``OAI21x1`` loads over
+30 um of M2 (70 to 92 fF). The Vt step can only swap flavours, and its report
+now counts the drivers still over a limit. The ECO stage splits the net.
+The Vt mix after the final stage was 85.6% RVT and 0.7% SLVT.
+
+Sign-off
+--------
+
+``make signoff`` ran on a clean clone of ebe8174 (started at cbbda1a, whose
+flow inputs are the same; the three ECO files were brought to ebe8174 before
+either level reached its ECO stage). IHP, with the estimates at 1.12 and 0.88
+and the 0.2 ns ECO margin, read -0.226 ns at global route, +0.072 ns after
+the final stage and +0.151 ns after the ECO. Sign-off met setup, and failed
+three items, each fixed at 5f06bc4:
+
+* ``slack``: "nothing fails under the pending row", so the IHP setup row left
+  ``signoff/pending``.
+* ``clocks``: 203 ps of clock slew at the typical corner against 150 ps on
+  136 threshold registers, whose leaf nets each hung on one
+  ``sg13g2_buf_1`` of the delay chain. The chain now grows upstream from an
+  ``sg13g2_buf_4`` next to the registers.
+* ``ir``: "power.sources ... lies on no wire of VDD": the committed feed
+  points were those of the old outline. They were copied again from the
+  floorplan stage, and ``make signoff-level`` now fails when they differ.
+
+ASAP7 failed ``clocks`` on port skew: ``u_input/residual_valid`` at 0.190 ns
+against a mean of 0.360 ns at SS, 2 of 275 port registers over 0.05 ns. The
+tree step takes delay buffers off the ungated subtree to bring the port
+registers to the mean, and reached ports through buffers and inverters only,
+so it missed the two stream valid registers behind their synchronous-reset
+gates and took 11 of 12 buffers off. It now follows ports through any
+combinational cell (0c2f97e), and at the tree took 4 off with the port
+registers within 29.8 ps of the mean. Everything else passed on ASAP7, and
+its ECO split the slew net (24 misses to none, setup +14.9 ps, hold +1.1 ps).
+
+``make signoff-level LEVEL=tap_adapt_sg13g2`` on a clean clone of 5f06bc4:
+
+=================== ================ ============================================
+Stage               Slow setup       Fast hold, other
+=================== ================ ============================================
+clock tree          +0.227 / 0.000   +0.050; skew 0.791 ns with the 0.521 ns of
+                                     useful skew on the thresholds (200 buffers)
+global route        -0.234 / -4.266  +0.047
+final               -0.023 / -0.023  +0.024
+ECO (290 cells,     +0.172 / 0.000   +0.043; router and antenna clean
+557 nets routed)
+sign-off            +0.1735          +0.0420; **SIGNOFF PASS tap_adapt_sg13g2:
+                                     27 passed**
+=================== ================ ============================================
+
+Sign-off's figures for IHP: power 59.92 mW on the workload at the typical
+corner, static drop 0.457% (VDD) and 0.454% (VSS), die 1,251.68 x 834.50 um
+(1.4999:1, 1,044,527 um2), 46,805 placed cells. The reset and scan checks of
+``signoff-level`` passed on the ECO's database (all eight chains shift 256
+bits). The run's ``check-power`` and ``power-corners`` were stopped by
+mistake with the ASAP7 run of ebe8174 and were run again on their own.
+
+The pictures in ``runs/`` are those of these runs: the ASAP7 layout after
+the ECO and its global-route congestion from the make signoff run of
+ebe8174, the IHP layout after the ECO and its global-route congestion from
+the run of 5f06bc4.
