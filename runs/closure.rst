@@ -173,7 +173,12 @@ corner, static drop 0.457% (VDD) and 0.454% (VSS), die 1,251.68 x 834.50 um
 (1.4999:1, 1,044,527 um2), 46,805 placed cells. The reset and scan checks of
 ``signoff-level`` passed on the ECO's database (all eight chains shift 256
 bits). The run's ``check-power`` and ``power-corners`` were stopped by
-mistake with the ASAP7 run of ebe8174 and were run again on their own.
+mistake with the ASAP7 run of ebe8174 and were run again on their own, on
+the same database: gated share 93.6%, idle ratio 8.8% (5.305 of 60.171 mW),
+workload power 49.56, 59.92 and 73.88 mW at slow, typical and fast. In the
+same checkout ``make views`` wrote the views, whose read-back gave
+``read_views tap_adapt_sg13g2: 17 passed, 0 failed``, and ``signoff run
+--release`` gave ``SIGNOFF PASS tap_adapt_sg13g2: 28 passed``.
 
 The pictures in ``runs/`` are those of these runs: the ASAP7 layout after
 the ECO and its global-route congestion from the make signoff run of

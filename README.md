@@ -55,7 +55,7 @@ each level is 1.5:1, with the core sized by the starting utilization
 | Sweep of 16 taps, scaled to 8 lanes | at most 2,176 cycles | 2,176 | 2,176 | sign-off goals |
 | Update latency | at most 9 cycles | 7 | 7 | bench |
 | Coverage | pass | 100% lines, 100% branches | pass | sign-off |
-| Idle power, gated flops (own check, TT) | at most 15%, at least 90% | 5.5%, 93.6% (ebe8174) | see `runs/closure.rst` | `check-power` |
+| Idle power, gated flops (own check, TT) | at most 15%, at least 90% | 5.5%, 93.6% (ebe8174) | 8.8%, 93.6% | `check-power` |
 | Vt mix (ASAP7, own check) | at least 35% RVT, at most 28% SLVT | 85.6% RVT, 0.7% SLVT (ebe8174) | n/a | `check-vt` |
 
 Runs and their records are in `runs/` (`runs/runs.rst` is the table,
@@ -80,16 +80,21 @@ Closed:
 - The own checks on both handed-off databases, each seen to fail on a bad
   input (`doc/verification.rst`).
 - Hand-off views and their read-back (`make views`, `doc/integration.rst`).
-- tap_adapt_sg13g2 signed off (5f06bc4).
+- tap_adapt_sg13g2 signed off (5f06bc4), with its own checks (reset, all
+  eight scan chains, gated share 93.6%, idle ratio 8.8%), power at three
+  corners, `signoff run --release`, and its views written by `make views`
+  and read back (`read_views tap_adapt_sg13g2: 17 passed, 0 failed`).
 
 Open:
 - tap_adapt_asap7 at the 1.5:1 outline: the port-skew miss above, whose
   fix (0c2f97e) was not yet through sign-off.
-- Release 1.0: `signoff run --release` needs both levels signed off and
-  `signoff/pending` empty, so it has not been run.
+- Release 1.0: `signoff run --release` needs both levels signed off. On
+  tap_adapt_sg13g2 it passed on the clean checkout of 5f06bc4 (`SIGNOFF PASS
+  tap_adapt_sg13g2: 28 passed`, the record included); tap_adapt_asap7 waits
+  for its sign-off.
 - `doc/integration_figures.rst`, the per-corner figures of the integration
-  notes, is written by `make signoff` once both levels pass on one commit;
-  until then the notes' include lines point at a file that is not there.
+  notes, holds tap_adapt_sg13g2 only (the run of 5f06bc4); the ASAP7 tables
+  come with its sign-off.
 - An interface case the bench does not test: a compute reset first seen by
   the APB domain at the edge that decides a gradient read's response
   (`doc/verification.rst`).
