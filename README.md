@@ -125,7 +125,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's function checks on both levels, places both
 levels, runs `signoff run --early` on each placed database, and runs the
-project's floorplan and lane-count checks. A clean clone took 22 minutes on 15 cores with other runs beside it, with an empty HOME.
+project's floorplan and lane-count checks. A clean clone of ecc30b0 took 14 minutes on 15 cores, with other runs beside it and an empty HOME.
 
 Other targets take `LEVEL=tap_adapt_asap7` (default) or
 `LEVEL=tap_adapt_sg13g2`, and `NUM_CORES`:
