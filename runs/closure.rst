@@ -180,7 +180,39 @@ same checkout ``make views`` wrote the views, whose read-back gave
 ``read_views tap_adapt_sg13g2: 17 passed, 0 failed``, and ``signoff run
 --release`` gave ``SIGNOFF PASS tap_adapt_sg13g2: 28 passed``.
 
+The ASAP7 checkout of that run was then brought to 0c2f97e and ``make
+signoff-level LEVEL=tap_adapt_asap7`` run in it at 8 threads. Synthesis,
+floorplan and placement were up to date (their inputs are unchanged), and
+every stage from the tree on was redone:
+
+=================== ================ ============================================
+Stage               Slow setup (ns)  Fast hold (ns), other
+=================== ================ ============================================
+clock tree          --               ungated chain of 12 buffers, 4 removed, port
+                                     registers within 29.8 ps of the mean
+global route        +0.0046          +0.010; 36,709 cells, 4,997 um2, 61.8%
+final               +0.0150          +0.0026; 33 slew misses on the one net;
+                                     85.4% RVT, 0.7% SLVT
+ECO (1 net split,   +0.0151          +0.0020; no slew miss, router clean
+32 nets routed)
+sign-off            +0.0151          +0.0025; **SIGNOFF PASS tap_adapt_asap7:
+                                     26 passed**
+=================== ================ ============================================
+
+Sign-off's figures for ASAP7: port skew 30.0 ps (0 of 275 port registers
+over 50 ps), clock slew 35.3 ps at TT, power 14.19 mW on the workload at TT,
+static drop 0.463% (VSS) and 0.626% (VDD) with the bump feed points, die
+115.479 x 76.985 um (1.5000:1, 8,890.2 um2), 36,719 placed cells.
+
+In the same checkout ``signoff-level``'s own checks passed (reset 10 of 10,
+all eight chains, gated share 93.6%, idle ratio 5.8%, 85.4% RVT and 0.7%
+SLVT), ``power-corners`` gave 11.51, 14.19 and 18.85 mW on the workload at
+SS, TT and FF, ``signoff run --release`` gave ``SIGNOFF PASS
+tap_adapt_asap7: 27 passed``, and ``make views`` wrote the views, whose
+read-back gave ``read_views tap_adapt_asap7: 17 passed, 0 failed``.
+``doc/integration_figures.rst`` was written from both levels' reports.
+
 The pictures in ``runs/`` are those of these runs: the ASAP7 layout after
-the ECO and its global-route congestion from the make signoff run of
-ebe8174, the IHP layout after the ECO and its global-route congestion from
+the ECO and its global-route congestion from the run of 0c2f97e, the IHP
+layout after the ECO and its global-route congestion from
 the run of 5f06bc4.

@@ -6,20 +6,21 @@ tap_adapt_asap7,bench_power_from_ns,4675
 tap_adapt_asap7,bench_power_to_ns,17731
 tap_adapt_asap7,bench_sweep_cycles,4352
 tap_adapt_asap7,bench_update_latency,7
-tap_adapt_asap7,cell_area_um2,4991.11
-tap_adapt_asap7,core_area_um2,8106.01
-tap_adapt_asap7,die_area_um2,8888.79
+tap_adapt_asap7,cell_area_um2,4997.89
+tap_adapt_asap7,core_area_um2,8091.13
+tap_adapt_asap7,die_area_um2,8890.15
+tap_adapt_asap7,die_aspect,1.50002
 tap_adapt_asap7,excepted_endpoints,940
 tap_adapt_asap7,exceptions,14
-tap_adapt_asap7,hold_slack_ns,0.003142
+tap_adapt_asap7,hold_slack_ns,0.002475
 tap_adapt_asap7,max_delays_ns,1
 tap_adapt_asap7,period_ns,1
-tap_adapt_asap7,power_mw,14.1912
-tap_adapt_asap7,setup_slack_ns,0.015087
+tap_adapt_asap7,power_mw,14.1914
+tap_adapt_asap7,setup_slack_ns,0.01507
 tap_adapt_asap7,sweep_cycles_at_8_lanes,2176
 tap_adapt_asap7,synth_cells,35124
 tap_adapt_asap7,timed_endpoints,18222
-tap_adapt_asap7,wire_length_um,168033
+tap_adapt_asap7,wire_length_um,168325
 tap_adapt_sg13g2,bench_idle_from_ns,27750
 tap_adapt_sg13g2,bench_idle_to_ns,42810
 tap_adapt_sg13g2,bench_lanes,4

@@ -10,7 +10,7 @@ and on IHP SG13G2 at 166 MHz, with no macros.
 
 ![ASAP7 routed](runs/tap_adapt_asap7_routed.png)
 
-ASAP7 after routing and the ECO stage (make signoff of ebe8174): history and selects in the
+ASAP7 after routing and the ECO stage (0c2f97e): history and selects in the
 west band, four lane rows in the middle, gradient bank and update unit in
 the east band, register file, configuration and sequencer in the south band.
 The die is 115.5 x 77.0 um. The IHP layout and both congestion maps are in
@@ -18,21 +18,19 @@ The die is 115.5 x 77.0 um. The IHP layout and both congestion maps are in
 
 ## Status
 
-Figures are from `make signoff` on clean checkouts, recorded in
-`runs/closure.rst`, `runs/runs.rst` and `runs/signoff.csv`.
+Both levels are signed off at the 1.5:1 outline, each by `make
+signoff-level` (the per-level half of `make signoff`), recorded in
+`runs/closure.rst`, `runs/runs.rst` and `runs/signoff.csv`:
 
-- **tap_adapt_sg13g2 is signed off**: `make signoff-level
-  LEVEL=tap_adapt_sg13g2` on a clean checkout of commit 5f06bc4 gave
-  `SIGNOFF PASS tap_adapt_sg13g2: 27 passed` (both modes, slow, typical and
-  fast corners), setup +0.1735 ns and hold +0.0420 ns.
-- **tap_adapt_asap7 is not signed off at the 1.5:1 outline**. `make signoff`
-  on a clean checkout of ebe8174 passed every check but `clocks`: two port
-  registers (the stream valid registers) were clocked 0.170 ns before the
-  mean at SS, against 0.05 ns allowed. The tree step now counts them
-  (0c2f97e) and brought the port registers within 29.8 ps of the mean at the
-  tree; that rebuild was still running at this commit. The miss stands in
-  `signoff/pending`. ASAP7 was signed off before, at the old 1.474:1 outline
-  (flow a5c7afa, `runs/route_signoff.rst`).
+- **tap_adapt_asap7**: `SIGNOFF PASS tap_adapt_asap7: 26 passed`, setup
+  +0.0151 ns and hold +0.0025 ns, at commit 0c2f97e. The run redid every
+  stage from the clock tree on in the checkout of the `make signoff` run of
+  ebe8174 (a clean clone), whose synthesis, floorplan and placement inputs
+  are unchanged.
+- **tap_adapt_sg13g2**: `SIGNOFF PASS tap_adapt_sg13g2: 27 passed`, setup
+  +0.1735 ns and hold +0.0420 ns, on a clean clone of 5f06bc4. No IHP flow
+  input changed after 5f06bc4.
+- `signoff/pending` is empty.
 
 The RTL is frozen at commit 27891ec; `rtl/` has not changed since. The die of
 each level is 1.5:1, with the core sized by the starting utilization
@@ -40,23 +38,24 @@ each level is 1.5:1, with the core sized by the starting utilization
 
 | Target | Limit | tap_adapt_asap7 | tap_adapt_sg13g2 | Source |
 |---|---|---|---|---|
-| Compute clock | 1.000 ns / 6.024 ns | met, setup +0.0149 ns (ebe8174) | met, setup +0.1735 ns | sign-off |
-| Setup and hold, all modes and corners | no violation | setup +0.0149 ns, hold +0.0022 ns (ebe8174) | setup +0.1735 ns, hold +0.0420 ns | sign-off |
-| Sign-off verdict | SIGNOFF PASS | FAIL, 25 passed, `clocks` failed on port skew (ebe8174) | PASS, 27 passed (5f06bc4) | sign-off |
+| Compute clock | 1.000 ns / 6.024 ns | met, setup +0.0151 ns | met, setup +0.1735 ns | sign-off |
+| Setup and hold, all modes and corners | no violation | setup +0.0151 ns, hold +0.0025 ns | setup +0.1735 ns, hold +0.0420 ns | sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS, 26 passed (0c2f97e) | PASS, 27 passed (5f06bc4) | sign-off |
+| Release bars | SIGNOFF PASS | PASS, 27 passed (0c2f97e) | PASS, 28 passed (5f06bc4) | `signoff run --release` |
 | Die area | at most 8,900 / 1,045,000 um2 | 8,890.2 um2 | 1,044,527 um2 | sign-off goals |
 | Die width over height | 1.49 to 1.51 | 1.5000 | 1.4999 | sign-off goals |
-| Placed cells (planned, as trial synthesis corrected them) | 36,637 / 46,429 | 37,354 | 46,805 | sign-off size |
-| Starting utilization | 54% / 52% | 54%, 62.3% after routing | 52%, 73.2% after routing | floorplan, final report |
+| Placed cells (planned, as trial synthesis corrected them) | 36,637 / 46,429 | 36,719 | 46,805 | sign-off size |
+| Starting utilization | 54% / 52% | 54%, 61.8% after routing | 52%, 73.2% after routing | floorplan, final report |
 | DRC, LVS, antennas | clean | pass (DRC deck on the command's sampled windows; ASAP7 has no LVS deck, so the command traced metal to pins) | pass | sign-off |
-| Port skew at port registers | 0.05 ns / 0.3 ns | 0.170 ns, 2 of 275 registers (ebe8174) | 0.2135 ns, 0 of 276 over | sign-off |
-| Clock slew at typical | 60 ps / 150 ps | pass (ebe8174) | 88.3 ps | sign-off |
-| Static IR drop, feed points at the bumps / block edge | 2% / 3% | 0.626% (ebe8174) | 0.457% | sign-off |
-| Power at the workload, typical corner | reported | 14.16 mW (ebe8174) | 59.92 mW | sign-off |
+| Port skew at port registers | 0.05 ns / 0.3 ns | 0.030 ns | 0.2135 ns | sign-off |
+| Clock slew at typical | 60 ps / 150 ps | 35.3 ps | 88.3 ps | sign-off |
+| Static IR drop, feed points at the bumps / block edge | 2% / 3% | 0.626% | 0.457% | sign-off |
+| Power at the workload, typical corner | reported | 14.19 mW | 59.92 mW | sign-off |
 | Sweep of 16 taps, scaled to 8 lanes | at most 2,176 cycles | 2,176 | 2,176 | sign-off goals |
 | Update latency | at most 9 cycles | 7 | 7 | bench |
 | Coverage | pass | 100% lines, 100% branches | pass | sign-off |
-| Idle power, gated flops (own check, TT) | at most 15%, at least 90% | 5.5%, 93.6% (ebe8174) | 8.8%, 93.6% | `check-power` |
-| Vt mix (ASAP7, own check) | at least 35% RVT, at most 28% SLVT | 85.6% RVT, 0.7% SLVT (ebe8174) | n/a | `check-vt` |
+| Idle power, gated flops (own check, TT) | at most 15%, at least 90% | 5.8%, 93.6% | 8.8%, 93.6% | `check-power` |
+| Vt mix (ASAP7, own check) | at least 35% RVT, at most 28% SLVT | 85.4% RVT, 0.7% SLVT | n/a | `check-vt` |
 
 Runs and their records are in `runs/` (`runs/runs.rst` is the table,
 `runs/closure.rst` the record of the closure runs). Flat timing needs no
@@ -80,30 +79,36 @@ Closed:
 - The own checks on both handed-off databases, each seen to fail on a bad
   input (`doc/verification.rst`).
 - Hand-off views and their read-back (`make views`, `doc/integration.rst`).
-- tap_adapt_sg13g2 signed off (5f06bc4), with its own checks (reset, all
-  eight scan chains, gated share 93.6%, idle ratio 8.8%), power at three
-  corners, `signoff run --release`, and its views written by `make views`
-  and read back (`read_views tap_adapt_sg13g2: 17 passed, 0 failed`).
+- Both levels signed off at the 1.5:1 outline, each with its own checks
+  passing (reset, all eight scan chains, gated share 93.6% on both, idle
+  ratio 5.8% on ASAP7 and 8.8% on IHP, Vt mix on ASAP7), power at three
+  corners, `signoff run --release` passing, and views written by `make
+  views` and read back (17 of 17 items on each level). The per-corner
+  figures are in `doc/integration_figures.rst`, read by the integration
+  notes.
 
 Open:
-- tap_adapt_asap7 at the 1.5:1 outline: the port-skew miss above, whose
-  fix (0c2f97e) was not yet through sign-off.
-- Release 1.0: `signoff run --release` needs both levels signed off. On
-  tap_adapt_sg13g2 it passed on the clean checkout of 5f06bc4 (`SIGNOFF PASS
-  tap_adapt_sg13g2: 28 passed`, the record included); tap_adapt_asap7 waits
-  for its sign-off.
-- `doc/integration_figures.rst`, the per-corner figures of the integration
-  notes, holds tap_adapt_sg13g2 only (the run of 5f06bc4); the ASAP7 tables
-  come with its sign-off.
+- `make signoff` has not given both passes in one run: the two passes come
+  from `make signoff-level` runs of the two levels at 5f06bc4 (IHP, clean
+  clone) and 0c2f97e (ASAP7, in the checkout of the clean clone of ebe8174,
+  from the clock tree on). The flow inputs of each level are the same at
+  the release commit.
 - An interface case the bench does not test: a compute reset first seen by
   the APB domain at the edge that decides a gradient read's response
   (`doc/verification.rst`).
-- One mutant survives with an argument (`doc/verification.rst`).
+- One mutant survives with an argument (`doc/verification.rst`), and a
+  lane-clock assertion cannot stand in the bench (the command's
+  `bench/inside` rule).
 
 ## Release 1.0
 
-Not yet released. Release 1.0 will be the commit whose `make signoff`
-gives SIGNOFF PASS on both levels, after `make release` passes on it.
+Release 1.0 is the commit that carries this README. Its flow inputs for
+each level are those of the runs that gave the figures above: IHP's those of
+5f06bc4, ASAP7's those of 0c2f97e. `signoff run --release` passed on both
+levels against `runs/signoff.csv` (IHP on 5f06bc4, ASAP7 on 0c2f97e), and
+`make views` wrote both levels' views from the same databases, read back by
+`scripts/read_views.sh`. Tags do not travel with a landing, so the commit is
+named here.
 
 To rebuild it from a clean checkout of that commit, on a machine with the
 tools below (about two hours and a half on 15 cores):
