@@ -226,10 +226,10 @@ and the Vt mix are therefore gone. The RTL goes to Icarus through Yosys
 elaborate one variably indexed select of the gradient bank.
 
 On the databases after the ECO stage at the 1.5:1 outline, the checks ran
-inside ``make signoff-level``: ASAP7 in the make signoff run of ebe8174,
-IHP in the run of 5f06bc4 (``check-power`` and ``power-corners`` of IHP on
+inside ``make signoff-level``: ASAP7 in the run of 0c2f97e, IHP in the run
+of 5f06bc4 (``check-power`` and ``power-corners`` of IHP on
 their own, on the same database). All pass. Reset is known after both resets
 and each alone on the RTL and the netlist (10 items on each level); all
 eight chains shift 256 bits through; the gated share is 93.6% on both
-levels; the idle ratio is 5.5% on ASAP7 (0.786 of 14.206 mW) and 8.8% on IHP
-(5.305 of 60.171 mW); the ASAP7 mix is 85.6% RVT and 0.7% SLVT.
+levels; the idle ratio is 5.8% on ASAP7 (0.833 of 14.243 mW) and 8.8% on IHP
+(5.305 of 60.171 mW); the ASAP7 mix is 85.4% RVT and 0.7% SLVT.
