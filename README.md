@@ -102,7 +102,8 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its flow inputs for
+Release 1.0 is commit 6981e0a (the commits after it change this README
+only). Its flow inputs for
 each level are those of the runs that gave the figures above: IHP's those of
 5f06bc4, ASAP7's those of 0c2f97e. `signoff run --release` passed on both
 levels against `runs/signoff.csv` (IHP on 5f06bc4, ASAP7 on 0c2f97e), and
