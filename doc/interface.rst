@@ -165,9 +165,13 @@ into its 64-bit holding register, completes the access and drops its request.
   therefore returns one window's pair, even if the bank is captured between
   the two reads.
 * Any other read that makes a handshake releases a held pair.
-* A compute reset, as seen by the APB domain, releases a held pair. A read in
-  flight when it starts, and any read while it lasts, completes with
-  ``pslverr`` and data 0.
+* A compute reset, as seen by the APB domain, releases a held pair. A read
+  completes with ``pslverr`` and data 0 if it is judged while ``CORE_RESET``
+  is set, or if the reset cuts its handshake before the holding register is
+  loaded, which is when ``CORE_RESET`` is set at the judging edge or a later
+  one before the edge that raises ``pready``. A read whose ``pready`` rises at
+  the edge at which ``CORE_RESET`` is set completes normally with its data,
+  and the reset then releases any pair that it marked held.
 * An APB reset releases the held pair and drops the request. The compute
   domain drops its acknowledge when it sees the request low. A read after the
   APB reset waits until the acknowledge is seen low.

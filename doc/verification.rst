@@ -33,9 +33,9 @@ freeze              ``FREEZE`` at sample 500 of 1,024, refill after the freeze, 
 core_reset          compute reset alone mid-window, reads in the first cycles after it,  DR4, DR5, R4,
                     staging without commit, short ``rst_n`` pulses between pclk edges    R6, interface
                     during a commit and a read, held pair across a reset, a reset seen
-                    first in the last cycle of a gradient read and of a code read, reads
-                    and a commit judged at the last edge of ``CORE_RESET`` and the first
-                    edge after it
+                    first in the last cycle of a gradient read and of a code read and
+                    at the edge that raises their ``pready``, reads and a commit judged
+                    at the last edge of ``CORE_RESET`` and the first edge after it
 apb_reset           APB reset alone during traffic, a commit and a held pair; access in  R5, interface
                     the first pclk cycle after it; an APB reset in every cycle of a
                     gradient read, each followed by a compute-domain read in the first
@@ -76,9 +76,14 @@ Coverage and mutants
 
 The sign-off command's coverage and mutant checks run on the RTL in CI. The
 figures below come from ``signoff run signoff/tap_adapt_asap7.toml --only
-bench,coverage,mutants`` on the frozen RTL (27891ec) with the present bench,
-in which all twelve runs passed. The IHP level's bench check was run with the
-same bench and passed. Its coverage and mutant checks were not run.
+bench,coverage,mutants`` on the frozen RTL (27891ec) with the bench as it
+stood before the reads with ``CORE_RESET`` set at their response edge were
+added, in which all twelve runs passed. The IHP level's bench check was run
+with the same bench and passed. Its coverage and mutant checks were not run.
+With those reads added, the bench check passed on both levels and the ASAP7
+coverage check was run again, with the same line and branch figures. The
+mutant check was not run again, so its figures are those of the earlier
+bench.
 
 ========================= ================================================
 Check (ASAP7)             Result
@@ -130,14 +135,20 @@ register, so the APB domain first sees the compute reset in the one cycle
 between that load and the response. The read, of ``GRAD_I[6]`` and then of
 ``CODE[9]``, ends with ``pslverr`` and data 0 after the same wait states as
 the read before it without a reset, which is the outcome that the interface
-document (Gradient and code reads) gives for a read in flight when a compute
-reset starts. The ``GRAD_Q[6]`` read that follows makes its own handshake and
-returns 0.
-
-A compute reset that the APB domain first sees one edge later, at the edge
-that decides the read's response, is not tested. The RTL then completes the
-read normally with its data, while the model expects ``pslverr``. The
-interface document does not say which outcome holds at that edge.
+document (Gradient and code reads) gives for a read whose handshake the reset
+cuts before the holding register is loaded. The ``GRAD_Q[6]`` read that
+follows makes its own handshake and returns 0. The same two reads are then
+repeated with ``rst_n`` falling one pclk cycle later, in the cycle after the
+load, so that ``CORE_RESET`` is set at the edge that raises ``pready``. That
+edge takes the normal arm of ``READ_LOAD``. Each read completes without
+``pslverr``, with the value that the model gives for the tap before the reset,
+after the same wait states as the read before it. The ``GRAD_Q[6]`` read that
+follows again makes its own handshake and returns 0, because the reset
+released the pair and cleared the bank valid bits. The model judges a read
+against the state before the edge that raises ``pready``, as the interface
+document does. A copy of the bench that expects ``pslverr`` for these reads
+stops at the first of them (``GRAD_I[6]``, with ``pslverr`` 0 and the tap's I
+sum), which shows that the check can fail.
 
 The saturation of the 32-bit sums cannot be reached from the ports: each
 combined product lies within 2^17 in magnitude, so a window of at most 4,096

@@ -89,6 +89,7 @@ package tap_adapt_model_pkg;
     realtime done_time;
     bit core_reset_at_setup;
     bit core_reset_later;
+    bit core_reset_before_done;
     bit core_reset_at_done;
     int waits;
   } apb_access_t;
@@ -697,6 +698,9 @@ package tap_adapt_model_pkg;
         return OUTCOME_NORMAL;
       if (!access.core_reset_at_setup && access.write)
         return OUTCOME_EITHER;
+      // a read is answered against the state before the edge that raises pready
+      if (!access.core_reset_at_setup && !access.core_reset_before_done)
+        return OUTCOME_NORMAL;
       if (!access.core_reset_at_setup || access.core_reset_at_done)
         return OUTCOME_ERROR;
       return OUTCOME_EITHER;

@@ -363,6 +363,7 @@ module tap_adapt_tb;
           apb_access.setup_time = $realtime;
           apb_access.core_reset_at_setup = core_reset_now;
           apb_access.core_reset_later = 1'b0;
+          apb_access.core_reset_before_done = 1'b0;
           apb_access.core_reset_at_done = core_reset_now;
           apb_access.waits = 0;
           penable <= 1'b1;
@@ -377,6 +378,7 @@ module tap_adapt_tb;
           if (sampled_pready)
             apb_finish();
           else begin
+            apb_access.core_reset_before_done |= core_reset_now;
             apb_access.waits++;
             if (apb_access.waits > APB_TIMEOUT)
               fail($sformatf("apb access to 0x%03h at %0.3f ns never completed", apb_access.address, $realtime));
@@ -991,6 +993,8 @@ module tap_adapt_tb;
     logic [31:0] data;
     logic [31:0] status;
     longint held_q;
+    log_entry_t candidates [$];
+    bit matched;
 
     power_on();
     first = make_config(256, 16, 3, 0, 0, 1'b0);
@@ -1157,6 +1161,53 @@ module tap_adapt_tb;
       commit_config();
       wait_updates(1);
     end
+
+    // reset seen first at the response edge
+    // rst_n falls in the cycle after the load, so CORE_RESET is set at the edge that raises
+    // pready and the read completes with the data loaded before the reset
+    foreach (load_reads[k]) begin
+      // a full sweep, so that both reads have data to return
+      wait_updates(BANKS);
+      wait_bus_quiet();
+      id = apb_post(1'b0, load_reads[k], '0);
+      apb_wait(id);
+      judged = apb_access.setup_time;
+      waits = result_waits[id];
+      if (result_error[id] || waits < 2)
+        fail($sformatf("read of 0x%03h took %0d wait states, pslverr %0b", load_reads[k], waits, result_error[id]));
+      wait_read_phase(judged);
+      id = apb_post(1'b0, load_reads[k], '0);
+      wait (apb_state == APB_ACCESS && apb_current.id == id);
+      if (int'((apb_access.setup_time - judged) / pclk_period) % phase_repeat_cycles() != 0)
+        fail("read judged out of phase with the one before it");
+      repeat (waits - 1) @(posedge pclk);
+      #(0.2 * pclk_period);
+      rst_n = 1'b0;
+      if (k == 0)
+        core_model.gradient_candidates(6, apb_access.setup_time, $realtime, candidates);
+      else
+        core_model.code_candidates(9, apb_access.setup_time, $realtime, candidates);
+      wait_pclk(3);
+      #(0.3 * pclk_period);
+      rst_n = 1'b1;
+      apb_wait(id);
+      matched = 1'b0;
+      foreach (candidates[j])
+        if (result_data[id] === (k == 0 ? 32'(candidates[j].value_i) :
+                                 code_word(int'(candidates[j].value_i), int'(candidates[j].value_q))))
+          matched = 1'b1;
+      if (result_error[id] || !matched || result_waits[id] != waits)
+        fail($sformatf("read of 0x%03h with CORE_RESET set at its response edge: pslverr %0b data 0x%08h after %0d wait states (%0d)",
+                       load_reads[k], result_error[id], result_data[id], result_waits[id], waits));
+      wait_core_reset_released();
+      id = apb_post(1'b0, grad_address(6, 1'b1), '0);
+      apb_wait(id);
+      if (result_waits[id] == 0 || result_data[id] != 0)
+        fail($sformatf("GRAD_Q[6] after a read with CORE_RESET set at its response edge: 0x%08h after %0d wait states",
+                       result_data[id], result_waits[id]));
+      commit_config();
+    end
+    wait_updates(1);
 
     // accesses at the end of CORE_RESET
     core_reset_then_access(2, 1'b0, grad_address(3, 1'b0), '0, id);
