@@ -258,6 +258,8 @@ Reset alone    Effect
                the reset, every access that needs the compute domain completes
                with ``pslverr`` and data 0, a commit or read whose handshake it
                cuts is cancelled, and a held gradient pair is released.
+               A read whose ``pready`` rises at the edge at which the APB
+               domain first sees the reset completes normally with its data.
 ``presetn``    The registers return to their reset values, with ``FREEZE``
                set, and both requests drop in the first pclk cycle. The staging
                registers take their reset values two pclk cycles later. While

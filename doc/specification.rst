@@ -22,7 +22,7 @@ update unit came out larger than estimated. Four lanes is the accepted lane
 count nearest both first sizes. The size limit of the sign-off command stands
 at twice the first sizes (92,000 and 70,000 cells).
 
-The ports and registers are specified in ``doc/interface.rst``. This document
+The ports and registers are specified in the interface document. This one
 covers the function, the pipeline, the clocking and the physical plan.
 
 Function
@@ -242,7 +242,9 @@ A compute reset (``rst_n``) alone:
 * stops adaptation until a commit is taken,
 * ends every APB access that needs the compute domain with ``pslverr`` while
   it lasts, cancels a commit or read whose handshake it cuts, and discards the
-  held gradient pair (see ``doc/interface.rst``).
+  held gradient pair. A read whose ``pready`` rises at the edge at which the
+  APB domain first sees the reset completes normally (interface document,
+  Gradient and code reads).
 
 The APB domain sees a compute reset through a second synchroniser of
 ``rst_n``, clocked by ``pclk``. It asserts at once, so a pulse shorter than a
