@@ -216,3 +216,67 @@ The pictures in ``runs/`` are those of these runs: the ASAP7 layout after
 the ECO and its global-route congestion from the run of 0c2f97e, the IHP
 layout after the ECO and its global-route congestion from
 the run of 5f06bc4.
+
+One ``make signoff`` from a clean checkout
+------------------------------------------
+
+``make signoff`` was run once on a clean clone of d867155, with an empty
+HOME and nothing in ``build/``. It rebuilt both levels from the RTL to GDS
+and through the ECO stage, side by side (ASAP7 at 8 threads, IHP at 6), ran
+``signoff run --record`` in full on each, then the own checks and
+``power-corners``, and wrote ``doc/integration_figures.rst``. It ended with
+exit status 0 after 1 h 59 min 20 s (7,161 s) on 15 cores, at a peak of
+15.1 GB resident::
+
+    SIGNOFF PASS tap_adapt_asap7: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tap_adapt_sg13g2: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+
+The lock item is not applicable in a clone that has no lock beside it. The
+same command's ``--only lock`` on each level passed in the project's own
+checkout (2 of 2 items each).
+
+=================== ==================== ===================== =======================
+Stage               Figure               tap_adapt_asap7       tap_adapt_sg13g2
+=================== ==================== ===================== =======================
+global route        slow setup, hold     +0.0046, +0.0100      -0.234, +0.047
+final               slow setup, hold     +0.0150, +0.0026      -0.023, +0.024
+ECO                 slow setup, hold     +0.0151, +0.0020      +0.172, +0.043
+ECO                 changes              1 net split, 32 nets  290 cells, 557 nets
+                                         routed again          routed again
+sign-off            setup, hold          +0.0151, +0.0025      +0.1735, +0.0420
+sign-off            power (workload, TT) 14.19 mW              59.92 mW
+sign-off            placed cells         36,719                46,805
+sign-off            die                  115.479 x 76.985 um   1,251.680 x 834.500 um
+                                         (8,890.2 um2, 1.5000) (1,044,527 um2, 1.4999)
+sign-off            port skew            30.0 ps               213.5 ps
+sign-off            clock slew (TT)      35.3 ps               88.3 ps
+sign-off            static drop          0.626%                0.457%
+sign-off            mutants, coverage    29 of 30 (96.7%),     29 of 30 (96.7%),
+                                         100% lines, branches  100% lines, branches
+=================== ==================== ===================== =======================
+
+The own checks of ``signoff-level`` passed on both handed-off databases:
+
+=================== ================================ ================================
+Check               tap_adapt_asap7                  tap_adapt_sg13g2
+=================== ================================ ================================
+check-reset         10 passed, 0 failed              10 passed, 0 failed
+check-scan          8 chains, 256 bits each as sent  8 chains, 256 bits each as sent
+check-power         gated 93.6%, idle ratio 5.8%     gated 93.6%, idle ratio 8.8%
+check-vt            85.4% RVT, 0.7% SLVT             not run (no Vt flavours)
+power-corners       11.51, 14.19, 18.85 mW           49.56, 59.92, 73.88 mW
+                    (SS, TT, FF)                     (slow, typical, fast)
+=================== ================================ ================================
+
+Every figure equals that of the per-level runs above (IHP at 5f06bc4, ASAP7
+at 0c2f97e). The IHP database is the same file (SHA-256 55651c72...), so
+detailed routing repeated exactly at 6 threads. The ASAP7 database differs
+in its bytes from that of 0c2f97e, which was rebuilt from the clock tree on
+in an older checkout, with the same figures. The pictures in ``runs/`` are
+equal, byte for byte, to those that this run wrote (ASAP7 layout after the
+ECO and global-route congestion, IHP the same).
+
+After the run, ``make views`` in the same checkout wrote both levels' views
+from the same databases, and their read-back gave ``read_views
+tap_adapt_asap7: 17 passed, 0 failed`` and ``read_views tap_adapt_sg13g2: 17
+passed, 0 failed``.

@@ -44,4 +44,12 @@ tap_adapt_asap7  0c2f97e, signoff-level      global rt. +0.005      0.000     +0
 tap_adapt_asap7  0c2f97e, signoff-level      final      +0.015      0.000     +0.0026    0          0        4,997        closure.rst
 tap_adapt_asap7  0c2f97e, signoff-level      ECO        +0.0151     0.000     +0.0020    0          0        4,998        closure.rst
 tap_adapt_asap7  0c2f97e, signoff-level      sign-off   +0.0151     0.000     +0.0025    --         pass     4,998        closure.rst
+tap_adapt_asap7  d867155, make signoff       global rt. +0.005      0.000     +0.010     0          --       4,997        closure.rst
+tap_adapt_asap7  d867155, make signoff       final      +0.015      0.000     +0.0026    0          0        4,997        closure.rst
+tap_adapt_asap7  d867155, make signoff       ECO        +0.0151     0.000     +0.0020    0          0        4,998        closure.rst
+tap_adapt_asap7  d867155, make signoff       sign-off   +0.0151     0.000     +0.0025    --         pass     4,998        closure.rst
+tap_adapt_sg13g2 d867155, make signoff       global rt. -0.234      -4.266    +0.047     0          --       699,814      closure.rst
+tap_adapt_sg13g2 d867155, make signoff       final      -0.023      -0.023    +0.024     0          0        699,814      closure.rst
+tap_adapt_sg13g2 d867155, make signoff       ECO        +0.172      0.000     +0.043     0          0        700,563      closure.rst
+tap_adapt_sg13g2 d867155, make signoff       sign-off   +0.1735     0.000     +0.0420    --         pass     700,797      closure.rst
 ================ ========================== ========== =========== ========= ========== ========== ======== ============ ======================

@@ -10,7 +10,7 @@ and on IHP SG13G2 at 166 MHz, with no macros.
 
 ![ASAP7 routed](runs/tap_adapt_asap7_routed.png)
 
-ASAP7 after routing and the ECO stage (0c2f97e): history and selects in the
+ASAP7 after routing and the ECO stage (`make signoff` of d867155): history and selects in the
 west band, four lane rows in the middle, gradient bank and update unit in
 the east band, register file, configuration and sequencer in the south band.
 The die is 115.5 x 77.0 um. The IHP layout and both congestion maps are in
@@ -18,18 +18,19 @@ The die is 115.5 x 77.0 um. The IHP layout and both congestion maps are in
 
 ## Status
 
-Both levels are signed off at the 1.5:1 outline, each by `make
-signoff-level` (the per-level half of `make signoff`), recorded in
-`runs/closure.rst`, `runs/runs.rst` and `runs/signoff.csv`:
+Both levels are signed off at the 1.5:1 outline by one `make signoff` on a
+clean clone of commit d867155, with an empty HOME. It rebuilt both levels
+from the RTL to GDS and through the ECO stage, ran the sign-off command in
+full and the own checks, and ended with status 0 after 1 h 59 min on 15
+cores. It is recorded in `runs/closure.rst` (One make signoff from a clean
+checkout), `runs/runs.rst` and `runs/signoff.csv`:
 
 - **tap_adapt_asap7**: `SIGNOFF PASS tap_adapt_asap7: 26 passed`, setup
-  +0.0151 ns and hold +0.0025 ns, at commit 0c2f97e. The run redid every
-  stage from the clock tree on in the checkout of the `make signoff` run of
-  ebe8174 (a clean clone), whose synthesis, floorplan and placement inputs
-  are unchanged.
+  +0.0151 ns and hold +0.0025 ns.
 - **tap_adapt_sg13g2**: `SIGNOFF PASS tap_adapt_sg13g2: 27 passed`, setup
-  +0.1735 ns and hold +0.0420 ns, on a clean clone of 5f06bc4. No IHP flow
-  input changed after 5f06bc4.
+  +0.1735 ns and hold +0.0420 ns.
+- The own checks passed on both levels (reset, all eight scan chains, idle
+  power and gated share, Vt mix on ASAP7, power at three corners).
 - `signoff/pending` is empty.
 
 The RTL is frozen at commit 27891ec; `rtl/` has not changed since. The die of
@@ -40,7 +41,7 @@ each level is 1.5:1, with the core sized by the starting utilization
 |---|---|---|---|---|
 | Compute clock | 1.000 ns / 6.024 ns | met, setup +0.0151 ns | met, setup +0.1735 ns | sign-off |
 | Setup and hold, all modes and corners | no violation | setup +0.0151 ns, hold +0.0025 ns | setup +0.1735 ns, hold +0.0420 ns | sign-off |
-| Sign-off verdict | SIGNOFF PASS | PASS, 26 passed (0c2f97e) | PASS, 27 passed (5f06bc4) | sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS, 26 passed (d867155) | PASS, 27 passed (d867155) | sign-off |
 | Release bars | SIGNOFF PASS | PASS, 27 passed (0c2f97e) | PASS, 28 passed (5f06bc4) | `signoff run --release` |
 | Die area | at most 8,900 / 1,045,000 um2 | 8,890.2 um2 | 1,044,527 um2 | sign-off goals |
 | Die width over height | 1.49 to 1.51 | 1.5000 | 1.4999 | sign-off goals |
@@ -53,7 +54,7 @@ each level is 1.5:1, with the core sized by the starting utilization
 | Power at the workload, typical corner | reported | 14.19 mW | 59.92 mW | sign-off |
 | Sweep of 16 taps, scaled to 8 lanes | at most 2,176 cycles | 2,176 | 2,176 | sign-off goals |
 | Update latency | at most 9 cycles | 7 | 7 | bench |
-| Coverage | pass | 100% lines, 100% branches | pass | sign-off |
+| Coverage | pass | 100% lines, 100% branches | 100% lines, 100% branches | sign-off |
 | Idle power, gated flops (own check, TT) | at most 15%, at least 90% | 5.8%, 93.6% | 8.8%, 93.6% | `check-power` |
 | Vt mix (ASAP7, own check) | at least 35% RVT, at most 28% SLVT | 85.4% RVT, 0.7% SLVT | n/a | `check-vt` |
 
@@ -69,8 +70,10 @@ Closed:
   and its covering test.
 - Reference model and self-checking bench. Every reset alone has its own run,
   with an access in the first cycle after it, and the `READ_LOAD`
-  access-error arm is reached (`doc/verification.rst`). Coverage 100% of
-  lines and branches on ASAP7.
+  access-error arm is reached. A compute reset first seen at the edge that
+  raises a read's `pready` is specified (interface document, Gradient and
+  code reads) and tested (`doc/verification.rst`). Coverage 100% of lines
+  and branches on both levels.
 - Trial synthesis and the lane count (`runs/trial_synthesis.rst`); the
   planned sizes as trial synthesis corrected them (`doc/specification.rst`).
 - Constraints by mode; scan chains stitched by location; clock trees with
@@ -79,26 +82,18 @@ Closed:
 - The own checks on both handed-off databases, each seen to fail on a bad
   input (`doc/verification.rst`).
 - Hand-off views and their read-back (`make views`, `doc/integration.rst`).
-- Both levels signed off at the 1.5:1 outline, each with its own checks
-  passing (reset, all eight scan chains, gated share 93.6% on both, idle
-  ratio 5.8% on ASAP7 and 8.8% on IHP, Vt mix on ASAP7), power at three
-  corners, `signoff run --release` passing, and views written by `make
-  views` and read back (17 of 17 items on each level). The per-corner
-  figures are in `doc/integration_figures.rst`, read by the integration
-  notes.
+- Both levels signed off at the 1.5:1 outline by one `make signoff` from a
+  clean checkout (d867155), each with its own checks passing (reset, all
+  eight scan chains, gated share 93.6% on both, idle ratio 5.8% on ASAP7 and
+  8.8% on IHP, Vt mix on ASAP7) and power at three corners. Views written by
+  `make views` in the same checkout and read back (17 of 17 items on each
+  level). The per-corner figures
+  are in `doc/integration_figures.rst`, read by the integration notes.
 
 Open:
-- `make signoff` has not given both passes in one run: the two passes come
-  from `make signoff-level` runs of the two levels at 5f06bc4 (IHP, clean
-  clone) and 0c2f97e (ASAP7, in the checkout of the clean clone of ebe8174,
-  from the clock tree on). The flow inputs of each level are the same at
-  the release commit.
-- An interface case the bench does not test: a compute reset first seen by
-  the APB domain at the edge that decides a gradient read's response
-  (`doc/verification.rst`).
-- One mutant survives with an argument (`doc/verification.rst`), and a
-  lane-clock assertion cannot stand in the bench (the command's
-  `bench/inside` rule).
+- Two mutants survive, one in each of the command's samples, each with an
+  argument (`doc/verification.rst`). A lane-clock assertion cannot stand in
+  the bench (the command's `bench/inside` rule).
 
 ## Release 1.0
 
