@@ -75,18 +75,15 @@ Coverage and mutants
 --------------------
 
 The sign-off command's coverage and mutant checks run on the RTL in CI. The
-figures below come from ``signoff run signoff/tap_adapt_asap7.toml --only
-bench,coverage,mutants`` on the frozen RTL (27891ec) with the bench as it
-stood before the reads with ``CORE_RESET`` set at their response edge were
-added, in which all twelve runs passed. The IHP level's bench check was run
-with the same bench and passed. Its coverage and mutant checks were not run.
-With those reads added, the bench check passed on both levels and the ASAP7
-coverage check was run again, with the same line and branch figures. The
-mutant check was not run again, so its figures are those of the earlier
-bench.
+figures below come from ``signoff run --release`` on both levels at commit
+9cfbe14 (``make release``), with the present bench and the frozen RTL
+(27891ec), in which all twelve runs passed on both levels. The IHP level gave
+the same figures and the same two survivors. The ``make signoff`` run of
+d867155, whose bench did not yet have the reads with ``CORE_RESET`` set at
+their response edge, gave the same figures too.
 
 ========================= ================================================
-Check (ASAP7)             Result
+Check                     Result
 ========================= ================================================
 lines                     100% (377 of 377)
 branches                  100% (173 of 173)

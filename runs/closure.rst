@@ -280,3 +280,11 @@ After the run, ``make views`` in the same checkout wrote both levels' views
 from the same databases, and their read-back gave ``read_views
 tap_adapt_asap7: 17 passed, 0 failed`` and ``read_views tap_adapt_sg13g2: 17
 passed, 0 failed``.
+
+The checkout was then brought to 9cfbe14, which adds the bench's reads with
+a compute reset seen at their response edge and these records, and ``make
+release`` ran ``signoff run --release`` on both levels against
+``runs/signoff.csv`` in 8 min 42 s. It gave ``SIGNOFF PASS tap_adapt_asap7:
+27 passed`` and ``SIGNOFF PASS tap_adapt_sg13g2: 28 passed``, with the bench,
+coverage and mutant checks run on the new bench (100% of lines and
+branches, 29 of 30 mutants caught on each level).

@@ -37,12 +37,16 @@ The RTL is frozen at commit 27891ec; `rtl/` has not changed since. The die of
 each level is 1.5:1, with the core sized by the starting utilization
 (`runs/outlines.rst`).
 
+The figures in the table come from the `make signoff` run of d867155,
+except the release bars, which come from `make release` in the same
+checkout.
+
 | Target | Limit | tap_adapt_asap7 | tap_adapt_sg13g2 | Source |
 |---|---|---|---|---|
 | Compute clock | 1.000 ns / 6.024 ns | met, setup +0.0151 ns | met, setup +0.1735 ns | sign-off |
 | Setup and hold, all modes and corners | no violation | setup +0.0151 ns, hold +0.0025 ns | setup +0.1735 ns, hold +0.0420 ns | sign-off |
 | Sign-off verdict | SIGNOFF PASS | PASS, 26 passed (d867155) | PASS, 27 passed (d867155) | sign-off |
-| Release bars | SIGNOFF PASS | PASS, 27 passed (0c2f97e) | PASS, 28 passed (5f06bc4) | `signoff run --release` |
+| Release bars | SIGNOFF PASS | PASS, 27 passed (9cfbe14) | PASS, 28 passed (9cfbe14) | `signoff run --release` |
 | Die area | at most 8,900 / 1,045,000 um2 | 8,890.2 um2 | 1,044,527 um2 | sign-off goals |
 | Die width over height | 1.49 to 1.51 | 1.5000 | 1.4999 | sign-off goals |
 | Placed cells (planned, as trial synthesis corrected them) | 36,637 / 46,429 | 36,719 | 46,805 | sign-off size |
@@ -95,19 +99,22 @@ Open:
   argument (`doc/verification.rst`). A lane-clock assertion cannot stand in
   the bench (the command's `bench/inside` rule).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 6981e0a (the commits after it change this README
-only). Its flow inputs for
-each level are those of the runs that gave the figures above: IHP's those of
-5f06bc4, ASAP7's those of 0c2f97e. `signoff run --release` passed on both
-levels against `runs/signoff.csv` (IHP on 5f06bc4, ASAP7 on 0c2f97e), and
-`make views` wrote both levels' views from the same databases, read back by
+Release 1.1 is commit 9cfbe14. Its flow inputs for both levels are those of
+d867155, whose clean clone gave the `make signoff` run above; the commits
+between them add the bench's reads with a compute reset seen at their
+response edge and the run records. `make release`, run in the checkout of
+that run after it was brought to 9cfbe14, gave `SIGNOFF PASS
+tap_adapt_asap7: 27 passed` and `SIGNOFF PASS tap_adapt_sg13g2: 28 passed`
+against `runs/signoff.csv` in 8 min 42 s, with the bench, coverage and
+mutant checks run again on the present bench. `make views` wrote both
+levels' views from the same databases, read back by
 `scripts/read_views.sh`. Tags do not travel with a landing, so the commit is
-named here.
+named here. Release 1.0 was commit 6981e0a.
 
 To rebuild it from a clean checkout of that commit, on a machine with the
-tools below (about two hours and a half on 15 cores):
+tools below (about two hours on 15 cores):
 
     make signoff     # both levels to GDS and through the ECO stage, signoff run --record, own checks
     make release     # signoff run --release on both levels, against runs/signoff.csv
