@@ -133,7 +133,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's function checks on both levels, places both
 levels, runs `signoff run --early` on each placed database, and runs the
-project's floorplan and lane-count checks. A clean clone of ecc30b0 took 14 minutes on 15 cores, with other runs beside it and an empty HOME.
+project's floorplan and lane-count checks. A clean clone of 31ca6bf took 12.5 minutes on 15 cores with an empty HOME (9 passed, 0 failed).
 
 Other targets take `LEVEL=tap_adapt_asap7` (default) or
 `LEVEL=tap_adapt_sg13g2`, and `NUM_CORES`:
