@@ -77,7 +77,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
+.PHONY: code-range-copy code-range-synth code-range-function code-range-cells code-range-eco synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
 	check-reset check-scan check-power check-vt ci views signoff signoff-level power-corners integration-figures
 
 synth:
@@ -219,3 +219,87 @@ release:
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; tail -n 1 build/signoff/$$level.release.log; done; \
 	exit $$failed
+
+# release 1.2: tap codes clamped to -63..63, an ECO on the released databases
+# (eco/code_range); the patches apply to a copy of the RTL, model and bench
+CODE_RANGE := build/code_range
+CODE_RANGE_PATCHES := $(sort $(wildcard eco/code_range/*.patch))
+
+# built in a fresh folder and moved in place, so that levels made side by side
+# never read a half-patched copy
+code-range-copy:
+	@hash=$$(sha256sum $$(find rtl model tb -type f | sort) $(CODE_RANGE_PATCHES) | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(CODE_RANGE)/copy.hash 2>/dev/null)" ]; then \
+		echo "code-range copy: up to date"; \
+	else \
+		fresh=$$(mktemp -d build/code_range.XXXXXX) && cp -r rtl model tb $$fresh/ && \
+		for patch in $(CODE_RANGE_PATCHES); do patch -s -p1 -d $$fresh <$$patch || exit 1; done && \
+		echo $$hash >$$fresh/copy.hash && rm -rf $(CODE_RANGE) && mv $$fresh $(CODE_RANGE) && \
+		echo "code-range copy: $(CODE_RANGE)"; \
+	fi
+
+# the patched copy synthesised with the released settings, for equivalence
+CR := $(BUILD)/code_range
+CR_VERILOG := $(sort $(wildcard rtl/*.sv)) rtl/$(KIT)/clock_gate.sv
+CR_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(KIT_DIR)/config.mk \
+	WORK_HOME=$(CR)/synth RESULTS_DIR=$(CR)/synth LOG_DIR=$(CR)/synth/logs REPORTS_DIR=$(CR)/synth/reports \
+	OBJECTS_DIR=$(CR)/synth/objects $(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES='$(addprefix $(CODE_RANGE)/,$(CR_VERILOG))'
+
+code-range-synth: code-range-copy
+	@mkdir -p $(CR)/synth
+	@hash=$$( (cd $(CODE_RANGE) && sha256sum $(CR_VERILOG); sha256sum $(filter-out rtl/%,$(SYNTH_INPUTS))) | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(CR)/synth/1_2_yosys.v ] && [ "$$hash" = "$$(cat $(CR)/synth.hash 2>/dev/null)" ]; then \
+		echo "$(LEVEL) code-range synth: up to date"; \
+	else \
+		rm -f $(CR)/synth.hash && $(CR_ORFS) do-yosys-canonicalize do-yosys && echo $$hash >$(CR)/synth.hash; \
+	fi
+
+code-range-function: code-range-copy
+	signoff run signoff/$(LEVEL)_code_range.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff/$(LEVEL)_code_range.function
+
+# the detector modules mapped to the kit's cells: ASAP7 at RVT, the released
+# synthesis's first flavour for logic, with its dont-use list
+CR_CELLS := $(CR)/cells.v
+ifeq ($(KIT),asap7)
+CR_LIBERTY = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
+	SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz \
+	INVBUF_RVT_SS_nldm_220122.lib.gz))
+CR_DONT_USE := $(DONT_USE_CELLS)
+CR_INVERTED := 1
+else
+CR_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CR_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+CR_INVERTED := 0
+endif
+
+code-range-cells:
+	@mkdir -p $(CR)
+	CR_LIBERTY='$(CR_LIBERTY)' CR_DONT_USE='$(CR_DONT_USE)' CR_INVERTED=$(CR_INVERTED) CR_CELLS=$(CR_CELLS) \
+		yosys -q -l $(CR)/cells.log -c eco/code_range/map.tcl
+
+# the ECO on the released ECO stage's database, then the final report (its
+# own session, which extracts) and GDS of the result
+CR_RESULTS := $(CR)/results
+CR_DIRS := LOG_DIR=$(CR)/logs REPORTS_DIR=$(CR)/reports OBJECTS_DIR=$(BUILD)/objects
+CR_EDIT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(KIT_DIR)/config.mk \
+	WORK_HOME=$(BUILD) RESULTS_DIR=$(ECO_RESULTS) $(CR_DIRS) \
+	$(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES)
+CR_FINAL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(KIT_DIR)/config.mk \
+	WORK_HOME=$(BUILD) RESULTS_DIR=$(CR_RESULTS) $(CR_DIRS) \
+	$(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES)
+CR_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(CR_CELLS) \
+	$(wildcard eco/code_range/*.tcl) $(KIT_DIR)/config.mk $(LIB_TCL) $(wildcard $(KIT_DIR)/final*.tcl)
+
+code-range-eco: eco code-range-synth code-range-cells
+	@hash=$$( (sha256sum $(CR_INPUTS); echo "$(ORFS_SETTINGS)") | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(CR_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(CR)/eco.hash 2>/dev/null)" ]; then \
+		echo "$(LEVEL) code-range eco: up to date"; \
+	else \
+		rm -f $(CR)/eco.hash && mkdir -p $(CR_RESULTS) && \
+		CR_RESULTS_DIR=$(CR_RESULTS) CR_REPORTS_DIR=$(CR)/reports CR_CELLS=$(CR_CELLS) \
+			$(CR_EDIT) run RUN_SCRIPT=eco/code_range/$(KIT).tcl RUN_LOG_NAME_STEM=9_code_range && \
+		$(CR_FINAL) VT_RECOVERY=done do-6_report do-gds && \
+		echo $$hash >$(CR)/eco.hash; \
+	fi
