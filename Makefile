@@ -77,7 +77,7 @@ define stage
 	fi
 endef
 
-.PHONY: code-range-copy code-range-synth code-range-function code-range-cells code-range-eco synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
+.PHONY: code-range-copy code-range-synth code-range-function code-range-cells code-range-eco code-range-checks code-range-signoff-level synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
 	check-reset check-scan check-power check-vt ci views signoff signoff-level power-corners integration-figures
 
 synth:
@@ -153,22 +153,37 @@ power-corners: eco
 # the run figures of the integration notes, from both levels' sign-off reports
 integration-figures:
 	python3 scripts/integration_figures.py --output doc/integration_figures.rst \
-		$(foreach level,$(SIGNOFF_LEVELS),--level $(level) build/signoff/$(level)/report.json \
+		$(foreach level,$(SIGNOFF_LEVELS) $(CR_LEVELS),--level $(level) build/signoff/$(level)/report.json \
 		build/power/$(level).txt $(shell git describe --always --dirty --abbrev=7))
 
 # hand-off views of the routed level, each corner and mode in an openroad
-# session of its own (scripts/views.tcl says why)
+# session of its own (scripts/views.tcl says why): of release 1.2, the
+# code-range ECO's database, by default, or with VIEWS_OF=1.1 of the
+# released ECO stage's
+VIEWS_OF ?= 1.2
+ifeq ($(VIEWS_OF),1.2)
 VIEWS := $(BUILD)/views
-views: eco
+VIEWS_DB = $(CR_RESULTS)
+VIEWS_RUN = $(CR_FINAL) run RUN_SCRIPT
+VIEWS_FROM := code-range-eco
+else ifeq ($(VIEWS_OF),1.1)
+VIEWS := $(BUILD)/views-1.1
+VIEWS_DB := $(HANDOFF)
+VIEWS_RUN = $(HANDOFF_RUN)
+VIEWS_FROM := eco
+else
+$(error VIEWS_OF must be 1.2 or 1.1)
+endif
+views: $(VIEWS_FROM)
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DIR=$(abspath $(VIEWS)) \
-			$(HANDOFF_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_func_$$corner || exit 1; \
+			$(VIEWS_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_func_$$corner || exit 1; \
 	done
 	VIEW_CORNER=typ VIEW_MODE=shift VIEW_DIR=$(abspath $(VIEWS)) \
-		$(HANDOFF_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_shift_typ
-	cp $(HANDOFF)/6_final.gds $(VIEWS)/tap_adapt.gds
-	cp $(HANDOFF)/6_final.spef $(VIEWS)/tap_adapt.spef
+		$(VIEWS_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_shift_typ
+	cp $(VIEWS_DB)/6_final.gds $(VIEWS)/tap_adapt.gds
+	cp $(VIEWS_DB)/6_final.spef $(VIEWS)/tap_adapt.spef
 	@for view in tap_adapt.gds tap_adapt.lef tap_adapt.v tap_adapt_pg.v tap_adapt.spef tap_adapt_func.sdc \
 		tap_adapt_shift.sdc tap_adapt_slow.lib tap_adapt_typ.lib tap_adapt_fast.lib; do \
 		test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; done
@@ -196,15 +211,19 @@ signoff-level: eco
 SIGNOFF_THREADS_tap_adapt_asap7 := 8
 SIGNOFF_THREADS_tap_adapt_sg13g2 := 6
 SIGNOFF_LEVELS := tap_adapt_asap7 tap_adapt_sg13g2
+CR_LEVELS := $(addsuffix _code_range,$(SIGNOFF_LEVELS))
 
+# each level, then its code-range ECO (release 1.2) on the same thread count
 signoff:
 	@mkdir -p build/signoff
 	@failed=0; pids=; \
-	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory signoff-level LEVEL=$(level) \
-		NUM_CORES=$(SIGNOFF_THREADS_$(level)) >build/signoff/$(level).log 2>&1 & pids="$$pids $$!";) \
+	$(foreach level,$(SIGNOFF_LEVELS),( status=0; $(MAKE) --no-print-directory signoff-level LEVEL=$(level) \
+		NUM_CORES=$(SIGNOFF_THREADS_$(level)) >build/signoff/$(level).log 2>&1 || status=1; \
+		$(MAKE) --no-print-directory code-range-signoff-level LEVEL=$(level) NUM_CORES=$(SIGNOFF_THREADS_$(level)) \
+		>build/signoff/$(level)_code_range.log 2>&1 || status=1; exit $$status ) & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	$(MAKE) --no-print-directory integration-figures || failed=1; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(SIGNOFF_LEVELS) $(CR_LEVELS); do \
 		echo "== $$level"; grep -E "^(SIGNOFF|PASS|FAIL|check_|power_corners)" build/signoff/$$level.log || true; \
 	done; \
 	exit $$failed
@@ -214,10 +233,13 @@ signoff:
 release:
 	@mkdir -p build/signoff
 	@failed=0; pids=; \
-	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --release -j $(SIGNOFF_THREADS_$(level)) \
-		--out build/signoff/$(level).release >build/signoff/$(level).release.log 2>&1 & pids="$$pids $$!";) \
+	$(foreach level,$(SIGNOFF_LEVELS),( status=0; signoff run signoff/$(level).toml --release -j $(SIGNOFF_THREADS_$(level)) \
+		--out build/signoff/$(level).release >build/signoff/$(level).release.log 2>&1 || status=1; \
+		signoff run signoff/$(level)_code_range.toml --release -j $(SIGNOFF_THREADS_$(level)) \
+		--out build/signoff/$(level)_code_range.release >build/signoff/$(level)_code_range.release.log 2>&1 \
+		|| status=1; exit $$status ) & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
-	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; tail -n 1 build/signoff/$$level.release.log; done; \
+	for level in $(SIGNOFF_LEVELS) $(CR_LEVELS); do echo "== $$level"; tail -n 1 build/signoff/$$level.release.log; done; \
 	exit $$failed
 
 # release 1.2: tap codes clamped to -63..63, an ECO on the released databases
@@ -303,3 +325,24 @@ code-range-eco: eco code-range-synth code-range-cells
 		$(CR_FINAL) VT_RECOVERY=done do-6_report do-gds && \
 		echo $$hash >$(CR)/eco.hash; \
 	fi
+
+# the sign-off run of the ECO configuration and the own checks on its
+# database; each step runs even when one before it fails
+CR_LEVEL := $(LEVEL)_code_range
+CR_DB := $(CR_RESULTS)/6_final.odb
+
+code-range-checks: code-range-eco
+	@failed=0; mkdir -p build/power; \
+	scripts/check_reset.sh $(CR_LEVEL) $(CODE_RANGE)/rtl $(CR_DB) || failed=1; \
+	scripts/check_scan_shift.sh $(CR_LEVEL) $(CR_DB) || failed=1; \
+	scripts/check_idle_power.sh $(CR_LEVEL) $(CR_DB) || failed=1; \
+	if [ $(KIT) = asap7 ]; then scripts/check_vt_mix.sh $(CR_DB) || failed=1; fi; \
+	scripts/power_corners.sh $(CR_LEVEL) $(CR_DB) >build/power/$(CR_LEVEL).txt || failed=1; \
+	cat build/power/$(CR_LEVEL).txt; \
+	exit $$failed
+
+code-range-signoff-level: code-range-eco
+	@failed=0; \
+	signoff run signoff/$(CR_LEVEL).toml -j $(NUM_CORES) --record --out build/signoff/$(CR_LEVEL) || failed=1; \
+	$(MAKE) --no-print-directory code-range-checks LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) || failed=1; \
+	exit $$failed

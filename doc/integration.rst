@@ -5,17 +5,40 @@ The block is handed to two products: the FinFET full-duplex cellular and
 Wi-Fi transceiver (tap_adapt_asap7) and the SiGe full-duplex front-end chip
 (tap_adapt_sg13g2). Both come from the same RTL, with 4 correlator lanes.
 
+Releases
+--------
+
+Release 1.2 drives tap codes from -63 to +63. Release 1.1 drove -64 as well,
+when a code was stepped down to the rail, and the taps of both products have
+no setting for it. The change is a functional ECO on the signed-off layouts of
+release 1.1 (``tap_adapt_asap7_code_range`` and
+``tap_adapt_sg13g2_code_range``), which keeps the ports, pins and their order,
+the outline, the clock tree and the place of every cell. New cells lie
+beside the code registers in the east band. The views, timing models
+included, must be taken again from release 1.2, since the code register
+inputs have new logic and some nets in the east band were routed again.
+
+========= ============================ =====================================
+Release   Tap codes                    Database
+========= ============================ =====================================
+1.1       -64 to +63                   ``build/LEVEL/eco/results``
+1.2       -63 to +63                   ``build/LEVEL/code_range/results``
+========= ============================ =====================================
+
 Views
 -----
 
-``make views LEVEL=...`` writes the hand-off views of a level into
-``build/LEVEL/views`` from the routed database of its ECO stage
-(``build/LEVEL/eco/results``), the one that sign-off reads.
+``make views LEVEL=...`` writes the hand-off views of release 1.2 into
+``build/LEVEL/views`` from the routed database of the code-range ECO
+(``build/LEVEL/code_range/results``), the one that sign-off of the ECO
+configuration reads. ``make views LEVEL=... VIEWS_OF=1.1`` writes those of
+release 1.1 into ``build/LEVEL/views-1.1`` from the database of the released
+ECO stage (``build/LEVEL/eco/results``).
 
 ========================= ============================================================
 File                      Content
 ========================= ============================================================
-``tap_adapt.gds``         the routed layout with fill, as the ECO stage wrote it
+``tap_adapt.gds``         the routed layout with fill, as the ECO wrote it
 ``tap_adapt.lef``         abstract with the signal pins on their routing layers, VDD and
                           VSS on M9 (ASAP7) or TopMetal2 (IHP), and an obstruction over
                           the block on every layer that it uses

@@ -36,8 +36,11 @@ is taken in every cycle in which its valid is high and the compute domain is
 out of reset. Samples presented while ``rst_n`` or the compute reset
 synchroniser is asserted are dropped.
 
-The tap codes are 7-bit two's complement, from -64 to +63, and reset to 0.
-They change only at the clk edge that ends an update (cycle C7).
+The tap codes are 7-bit two's complement, from -63 to +63, and reset to 0.
+They change only at the clk edge that ends an update (cycle C7). Code -64
+(``1000000``) is never driven from release 1.2, so a tap's sign and magnitude
+always fit its DAC latch. Release 1.1 drove -64 when a code was stepped down
+to the rail, and a ``CODE[k]`` read then gave 0xC0 in that byte.
 
 APB
 ---

@@ -140,7 +140,12 @@ bank in parallel. Component ``c = 2l`` is the I sum of lane ``l`` and
 #. If ``|g| <= T`` the component is skipped. A zero gradient is always
    skipped.
 #. Otherwise the code moves by ``STEP`` against the sign of ``g``: down if
-   ``g > 0``, up if ``g < 0``. The result saturates to -64 and +63.
+   ``g > 0``, up if ``g < 0``. The result saturates to -63 and +63.
+
+The code range is symmetric from release 1.2, because the canceller's taps
+take a sign and a six-bit magnitude and have no setting for -64. Release 1.1
+saturated at -64 and +63, and its codes could reach -64. Only that one result
+differs: a step that would give -64 or less gives -63.
 
 The dither LFSR is a 16-bit Fibonacci register for
 x^16 + x^14 + x^13 + x^11 + 1. Its next state is

@@ -69,7 +69,8 @@ for source in "$@"; do
     if [ -d "$source" ]; then
         files=""
         for file in $rtl_files; do
-            files="$files $source/${file#rtl/}"
+            # the design's files lie under rtl/, or under a patched copy's rtl/
+            files="$files $source/${file#*rtl/}"
         done
 
         # icarus 13 cannot elaborate a bit select of a variably indexed packed

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs the landing checks: the sign-off command's function checks on both
-# levels, both levels through placement, the early sign-off run on each
+# levels and on both code-range ECO configurations, both levels through
+# placement, the early sign-off run on each
 # placed database, and the project's own floorplan and lane-count checks.
 set -u
 cd "$(dirname "$0")/.."
@@ -34,6 +35,11 @@ make function LEVEL=tap_adapt_asap7 NUM_CORES=4 >"$logs/function_asap7.log" 2>&1
 record function_asap7 $?
 make function LEVEL=tap_adapt_sg13g2 NUM_CORES=4 >"$logs/function_sg13g2.log" 2>&1
 record function_sg13g2 $?
+# release 1.2: the code-range ECO's patched RTL, model and bench
+make code-range-function LEVEL=tap_adapt_asap7 NUM_CORES=4 >"$logs/function_asap7_code_range.log" 2>&1
+record function_asap7_code_range $?
+make code-range-function LEVEL=tap_adapt_sg13g2 NUM_CORES=4 >"$logs/function_sg13g2_code_range.log" 2>&1
+record function_sg13g2_code_range $?
 scripts/check_lanes.sh >"$logs/check_lanes.log" 2>&1
 record check_lanes $?
 
