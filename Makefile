@@ -77,7 +77,7 @@ define stage
 	fi
 endef
 
-.PHONY: code-range-copy code-range-synth code-range-function code-range-cells code-range-eco code-range-checks code-range-signoff-level synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
+.PHONY: code-range-copy code-range-synth code-range-function code-range-cells code-range-eco code-range-checks code-range-signoff-level code-range-timing synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
 	check-reset check-scan check-power check-vt ci views signoff signoff-level power-corners integration-figures
 
 synth:
@@ -346,3 +346,25 @@ code-range-signoff-level: code-range-eco
 	signoff run signoff/$(CR_LEVEL).toml -j $(NUM_CORES) --record --out build/signoff/$(CR_LEVEL) || failed=1; \
 	$(MAKE) --no-print-directory code-range-checks LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) || failed=1; \
 	exit $$failed
+
+# extracted slack of the code registers' inputs and of every endpoint, per
+# mode, at the slow and fast corners, on the start and on the ECO's result
+ifeq ($(KIT),asap7)
+CR_SPEF_FILES := slow 6_final.spef fast 6_final.spef
+else
+CR_SPEF_FILES := slow 6_final_slow.spef fast 6_final_fast.spef
+endif
+CR_TIMING := $(CR)/timing
+
+code-range-timing: code-range-eco
+	@mkdir -p $(CR_TIMING)
+	@for stage in start result; do \
+		folder=$(ECO_RESULTS); [ $$stage = result ] && folder=$(CR_RESULTS); \
+		spef=$$(set -- $(CR_SPEF_FILES); echo "$$1 $$folder/$$2 $$3 $$folder/$$4"); \
+		for mode in func shift; do \
+			C7_DB=$$folder/6_final.odb C7_MODE=$$mode C7_SPEF="$$spef" C7_OUT=$(CR_TIMING)/$${stage}_$$mode.txt \
+				$(CR_FINAL) run RUN_SCRIPT=eco/code_range/c7_timing.tcl RUN_LOG_NAME_STEM=9_timing_$${stage}_$$mode \
+				>/dev/null || { echo "code-range timing: $$stage $$mode failed, see $(CR)/logs"; exit 1; }; \
+			echo "== $$stage $$mode"; sed -n '1,/^bit 0 D/p' $(CR_TIMING)/$${stage}_$$mode.txt; \
+		done; \
+	done

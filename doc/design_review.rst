@@ -126,3 +126,53 @@ specification settles each of them.
      - A compute reset releases the held pair, so the next Q read makes its own handshake and returns 0.
      - ``test=core_reset`` (I read, compute reset, Q read)
 
+
+Review of the release 1.2 ECO plan
+----------------------------------
+
+The plan for the code-range ECO (tap codes from -63 to +63, made on the
+signed-off databases of release 1.1) was read against the requirements and
+the released design, for cases in which the ECO would fail sign-off or its
+own checks, change what it claims to keep, or leave the function wrong or
+untested. E6 was found while the patch was chosen from the C7 timing of the
+released databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Copying the new netlist's fan-in cones brings unbuffered synthesis output: the compute reset would drive 224 new gates, each bank's load select 112 and each ``STEP`` bit 32 adders. IHP's fanout limit is 8, the released IHP ECO stage runs no ``repair_design``, and the ASAP7 slew split inserts a copy of the driver, which here is a gate or a flop.
+     - high
+     - Only bit 0 of each next value changes, so the patch is a -64 detector for each of the 32 code registers joined into bit 0, mapped by ``eco/code_range/map.tcl`` and placed by ``eco/code_range/eco.tcl``, with no start gate copied. The compute reset and the three ``STEP`` flops each feed one new buffer, and ``repair_design`` then sizes and buffers the new nets with every start cell and net held.
+     - ``equiv`` of both ECO configurations against the resynthesized patched copy; their ``electrical`` items; cells added in the ECO record (``runs/code_range.rst``)
+   * - E2
+     - The released ECO stage times with the start's SPEF, which has no parasitics for new wires. The 224 code nets gain loads and are rerouted but keep their old values. On IHP a repair that read +0.096 ns in its session read -0.103 ns after extraction. ASAP7 hold is +2.5 ps at the fast corner, and its scan paths are hold-critical.
+     - high
+     - Timing is judged only after the edited database is written and extracted by the final report, in a session of its own. Both modes are timed at the slow and fast corners on that extraction, and repairs touch new cells and nets only.
+     - The sign-off run of both ECO configurations (setup and hold, both modes, all corners); the ECO record's table of extracted slack before and after
+   * - E3
+     - Rerunning the released ECO stage's margins (0.2 ns setup and 0.05 ns hold on IHP) against a start at +0.172 and +0.043 ns makes every unchanged endpoint in that gap a miss. Resizing start cells then moves them in detailed placement, and hold buffers reroute signed-off nets.
+     - medium
+     - Every start cell and net is dont_touch before any repair, and every start cell is locked in place. The margins apply to the new logic only.
+     - ``[frozen]`` placement, clock tree, pins, pin order and outline of both ECO configurations; the ``cells_moved`` goal at 0
+   * - E4
+     - The released codes and dither run checks that tap 9's Q code reaches -64 and that ``CODE[9]`` reads 0xC0, so it cannot pass on the patched design. The bench already has twelve runs, the sign-off command's limit.
+     - medium
+     - The bench keeps twelve runs. The rail section of ``test=codes_dither`` becomes the directed case: every tap's I and Q codes to both rails at steps 7 and 1, +63 and -63 checked at the ports and in ``CODE[k]`` reads. A monitor in every run fails on -64 at any tap port.
+     - The patched bench under both ECO configurations (bench, coverage, mutants); the released bench under the released configurations; ``scripts/check_code_range_mutants.sh``
+   * - E5
+     - A bound on rerouted nets of twice the new cones' size cannot be met, because the ``frozen`` check counts every net whose shapes differ, new and removed ones too, and the 224 code nets each gain a load.
+     - medium
+     - The bounds on ``cells_added`` and ``nets_rerouted`` are the figures of a dry run, stated with their derivation (nets whose pins change, plus the neighbours that the router rips up).
+     - The goals of both ECO configurations; their derivation in the ECO record
+   * - E6
+     - On ASAP7 the worst bit-0 input of a code register has 15.2 ps of setup slack at the slow corner, and an OR gate in series with it takes about 25 ps there. A detector that reads the next-value nets adds its own levels on top. On IHP bits 1 to 6 have at least 0.397 ns, against a setup margin of 0.2 ns for the new logic, which leaves no room for two more levels after them.
+     - high
+     - The detector reads signals a stage earlier: the code flop outputs, the move flags, the ``STEP`` flops and the compute reset. It gives -64 for the result when the code lies in -64 to -57 and the step down reaches -64. On ASAP7, where a register's bit-0 slack is under 45 ps, the last gate of bit 0 is rebuilt with the detector as one more input (NOR2 as OAI21, OA21 as AO221, AND2 as AO21), so no level is added. The removed gates are listed under ``[frozen]`` ``except`` with that reason. The rest, and every register on IHP, get an OR2 in series.
+     - ``eco/code_range/c7_timing.tcl`` on the released and the edited databases (ECO record); ``equiv`` and slack of the ASAP7 ECO configuration

@@ -2,7 +2,9 @@
 # Hand mutants of the code clamp (release 1.2) against the patched bench.
 # Each mutant is one edit of the clamp in the patched copy of the update unit;
 # the codes and dither run, which drives every code to both rails, must fail
-# on each, except the mutants listed as equivalent, which must pass.
+# on each, except the mutants listed as equivalent, which must pass. total is
+# an integer, so "< -63" and "<= -64" are one condition, and likewise the
+# other equivalent edits.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,7 +44,7 @@ mutants=(
     "lower_le63 equivalent s/if (total < -8'sd63) begin/if (total <= -8'sd63) begin/"
     "lower_lt62 equivalent s/if (total < -8'sd63) begin/if (total < -8'sd62) begin/"
     "lower_lt64 caught s/if (total < -8'sd63) begin/if (total < -8'sd64) begin/"
-    "lower_le64 caught s/if (total < -8'sd63) begin/if (total <= -8'sd64) begin/"
+    "lower_le64 equivalent s/if (total < -8'sd63) begin/if (total <= -8'sd64) begin/"
     "lower_lt61 caught s/if (total < -8'sd63) begin/if (total < -8'sd61) begin/"
     "lower_gt caught s/if (total < -8'sd63) begin/if (total > -8'sd63) begin/"
     "lower_never caught s/if (total < -8'sd63) begin/if (1'b0) begin/"
@@ -90,7 +92,7 @@ run_one() {
     verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
         --cc --main --exe --build -j 1 --top-module tap_adapt_tb -o bench --Mdir "$folder/obj" \
         -I"$copy/model" -I"$copy/tb" -I"$copy/rtl" $sources "$folder/tap_adapt_update.sv" \
-        OPT_FAST=-O1 >"$folder/build.log" 2>&1 || { echo "build failed" >"$folder/result"; return; }
+        -MAKEFLAGS OPT_FAST=-O1 >"$folder/build.log" 2>&1 || { echo "build failed" >"$folder/result"; return; }
     timeout 1200 "$folder/obj/bench" +verilator+seed+1 +test=codes_dither +pclk_ns=5 +period_ns=1 \
         >"$folder/run.log" 2>&1
     if grep -q "BENCH PASS" "$folder/run.log"; then

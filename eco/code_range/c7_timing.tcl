@@ -12,15 +12,19 @@ foreach {corner file} $::env(C7_SPEF) {
     read_spef -corner $corner $file
 }
 
+# worst slack to the pins, or none where no path is timed
 proc worst {pins side corner} {
-    set worst 1e30
+    set worst ""
     foreach pin $pins {
         set path [find_timing_paths -to $pin -path_delay $side -corner $corner]
         if {$path ne ""} {
-            set worst [expr {min($worst, [get_property $path slack])}]
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
         }
     }
-    return $worst
+    return [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
 }
 
 # registers by bus and bit; bit b of tap k is flop 7k + b
@@ -42,7 +46,7 @@ foreach bus {code_i code_q} {
         if {[llength $pins] != 16} {
             error "c7: [llength $pins] registers of $bus bit $bit found, not 16"
         }
-        lappend lines [format "%-16s %9.3f %9.3f" "$bus bit $bit D" [worst $pins max slow] [worst $pins min fast]]
+        lappend lines [format "%-16s %9s %9s" "$bus bit $bit D" [worst $pins max slow] [worst $pins min fast]]
     }
 }
 
@@ -50,7 +54,13 @@ foreach bus {code_i code_q} {
 # (their clock-to-output paths end at the next stage) and the move flags
 foreach {label pattern} {"move flags D" "u_update/move_*_q*/D"} {
     set pins [get_pins -quiet $pattern]
-    lappend lines [format "%-16s %9.3f %9.3f" $label [worst $pins max slow] [worst $pins min fast]]
+    lappend lines [format "%-16s %9s %9s" $label [worst $pins max slow] [worst $pins min fast]]
+}
+
+# every endpoint of the mode
+foreach {side corner label} {max slow "all setup" min fast "all hold"} {
+    set path [find_timing_paths -path_delay $side -corner $corner]
+    lappend lines [format "%-16s %9s" $label [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]]
 }
 
 # the worst path into bit 0 at the slow corner
@@ -62,7 +72,7 @@ foreach bus {code_i code_q} {
 lappend lines [format "%-34s %9s %9s  %s" "bit 0 D" "setup" "hold" "driver"]
 foreach pin $pins {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    lappend lines [format "%-34s %9.3f %9.3f  %s" [get_full_name [get_cells -of_objects $pin]] \
+    lappend lines [format "%-34s %9s %9s  %s" [get_full_name [get_cells -of_objects $pin]] \
         [worst $pin max slow] [worst $pin min fast] [get_property [get_cells -of_objects $driver] ref_name]]
 }
 
