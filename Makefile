@@ -270,7 +270,7 @@ CR_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 code-range-synth: code-range-copy
 	@mkdir -p $(CR)/synth
-	@hash=$$( (cd $(CODE_RANGE) && sha256sum $(CR_VERILOG); sha256sum $(filter-out rtl/%,$(SYNTH_INPUTS))) | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( ( (cd $(CODE_RANGE) && sha256sum $(CR_VERILOG)); sha256sum $(filter-out rtl/%,$(SYNTH_INPUTS))) | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(CR)/synth/1_2_yosys.v ] && [ "$$hash" = "$$(cat $(CR)/synth.hash 2>/dev/null)" ]; then \
 		echo "$(LEVEL) code-range synth: up to date"; \
 	else \
@@ -356,8 +356,11 @@ CR_SPEF_FILES := slow 6_final_slow.spef fast 6_final_fast.spef
 endif
 CR_TIMING := $(CR)/timing
 
-code-range-timing: code-range-eco
+# reads the databases that code-range-eco left, and fails without them
+code-range-timing:
 	@mkdir -p $(CR_TIMING)
+	@for file in $(ECO_RESULTS)/6_final.odb $(CR_RESULTS)/6_final.odb; do \
+		test -s $$file || { echo "code-range timing: $$file missing"; exit 1; }; done
 	@for stage in start result; do \
 		folder=$(ECO_RESULTS); [ $$stage = result ] && folder=$(CR_RESULTS); \
 		spef=$$(set -- $(CR_SPEF_FILES); echo "$$1 $$folder/$$2 $$3 $$folder/$$4"); \

@@ -166,6 +166,55 @@ scan shift, where the scan multiplexer gives the flop its next value; the
 bench holds ``scan_en`` at 0, as the sign-off configuration's [[inserted]]
 entry does. The check reports that the exclusion matches 2 points.
 
+Release 1.2 (tap codes -63 to +63)
+----------------------------------
+
+The code-range ECO changes only the clamp of the update unit. Its patches
+(``eco/code_range/*.patch``) are applied by ``make code-range-copy`` to a copy
+of the RTL, the model and the bench in ``build/code_range``, which the
+configurations ``tap_adapt_asap7_code_range`` and
+``tap_adapt_sg13g2_code_range`` read. The released files are not edited.
+
+The model saturates a stepped code at -63 and +63. The bench keeps its twelve
+runs. Its rail section in ``test=codes_dither``, which expected tap 9's Q
+code at -64 and ``CODE[9]`` at 0xC0, is replaced by a directed case. Every
+tap's codes are correlated against the residual so that even taps' I codes
+and odd taps' Q codes step up and the others down. They are stepped to the
+rails in whole sweeps at ``STEP`` 7 and then at ``STEP`` 1, frozen, and
+every tap is checked at the ports and by a ``CODE[k]`` read (I +63 and Q -63,
+0x0000C13F, on even taps, and 0x00003FC1 on odd ones). The correlation is
+then reversed, which brings every code to the other rail, and the checks
+repeat. A monitor at
+every falling clk edge fails any run in which a tap port shows -64. The other
+eleven runs are unchanged, and the model predicts every code as before.
+
+``make code-range-function`` at commit 6e462ec ran the sign-off command's
+lock, design, bench, coverage and mutant checks on both configurations, with
+these results on each level:
+
+========================= ================================================
+Check                     Result
+========================= ================================================
+design                    14 of 14 items
+bench                     all twelve runs pass (16 of 16 items)
+lines                     100% (377 of 377)
+branches                  100% (174 of 174)
+mutants, all modules      29 of 30 caught, 1 more proved equivalent
+mutants, control logic    19 of 20 caught, 1 more proved equivalent
+========================= ================================================
+
+The two survivors are those of release 1.1, with the reasons given above.
+The command's sample holds no mutant of the new clamp, so
+``scripts/check_code_range_mutants.sh`` applies 21 edits of it by hand and
+runs ``test=codes_dither`` on each (Verilator, seed 1). The patched clamp
+passes. Of the 21 edits, 16 are caught, among them the released clamp
+(``BENCH FAIL tap 8 at 12883.000 ns: code -64 at the ports``). Five are
+equivalent and pass, as the script requires: ``> 62`` and ``>= 63`` for
+``> 63``, and ``< -62``, ``<= -63`` and ``<= -64`` for ``< -63``, each the
+same condition on the integer sum. The script fails on a caught mutant that
+passes and on an equivalent one that fails. It was seen to fail when the
+``<= -64`` edit was listed as one to be caught.
+
 Own checks
 ----------
 

@@ -16,5 +16,6 @@ set ::cr_replace {
     OA21 {AO221x2_ASAP7_75t_SL {A1 A1 A2 B1 B {A2 B2}} C high Y}
     AND2 {AO21x2_ASAP7_75t_SL {A A1 B A2} B high Y}
 }
+set ::cr_max_fanout 0
 set ::cr_antennas 0
 source eco/code_range/eco.tcl

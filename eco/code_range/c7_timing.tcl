@@ -24,7 +24,10 @@ proc worst {pins side corner} {
             }
         }
     }
-    return [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+    if {$worst eq ""} {
+        return none
+    }
+    return [format %.3f $worst]
 }
 
 # registers by bus and bit; bit b of tap k is flop 7k + b
@@ -59,8 +62,20 @@ foreach {label pattern} {"move flags D" "u_update/move_*_q*/D"} {
 
 # every endpoint of the mode
 foreach {side corner label} {max slow "all setup" min fast "all hold"} {
-    set path [find_timing_paths -path_delay $side -corner $corner]
-    lappend lines [format "%-16s %9s" $label [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]]
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -corner $corner] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst ne ""} {
+        set worst [format %.3f $worst]
+    }
+    if {$worst eq ""} {
+        set worst none
+    }
+    lappend lines [format "%-16s %9s" $label $worst]
 }
 
 # the worst path into bit 0 at the slow corner

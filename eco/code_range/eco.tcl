@@ -82,6 +82,7 @@ set modules [read_cells $::env(CR_CELLS)]
 
 set added {}
 set rewired {}
+set start_loads {}
 
 proc new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -113,6 +114,9 @@ proc connect {inst pin net} {
     }
     # start cells and nets are held against the tools, not against this edit
     set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+    if {[lindex $held 0] && [$term isInputSignal]} {
+        dict lappend ::start_loads [$net getName] $term
+    }
     $net setDoNotTouch 0
     $inst setDoNotTouch 0
     $term connect $net
@@ -304,6 +308,34 @@ lappend lines [format "%d cells added, %d gates in series with bit 0, %d bit-0 g
     [llength $added] $merged [llength $replaced]]
 foreach entry $replaced {
     lappend lines [format "rebuilt %s (%s) before %s, slack %.3f" {*}$entry]
+}
+
+# repair_design cannot split a held start net, so where the new loads take
+# one over the fanout limit they move behind a buffer of their own
+set fanout_buffers 0
+if {$::cr_max_fanout > 0} {
+    dict for {name terms} $start_loads {
+        set net [$block findNet $name]
+        set sinks [llength [$net getBTerms]]
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                incr sinks
+            }
+        }
+        if {$sinks <= $::cr_max_fanout} continue
+        incr fanout_buffers
+        set buffer [new_cell $::cr_tap_buffer eco_clamp_fanout_$fanout_buffers {*}[location [[lindex $terms 0] getInst]]]
+        set branch [new_net eco_clamp_fanout_$fanout_buffers]
+        foreach term $terms {
+            set inst [$term getInst]
+            disconnect $term
+            connect $inst [[$term getMTerm] getName] $branch
+        }
+        connect $buffer $::cr_tap_pins(in) $net
+        connect $buffer $::cr_tap_pins(out) $branch
+        lappend lines [format "%s: %d loads, %d new ones behind eco_clamp_fanout_%d" $name $sinks \
+            [llength $terms] $fanout_buffers]
+    }
 }
 
 # new nets sized and buffered; start cells and nets are untouched, and

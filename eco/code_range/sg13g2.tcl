@@ -9,5 +9,6 @@ set ::cr_merge {sg13g2_or2_1 A B X}
 # bit 0 has 0.43 ns or more at the slow corner, room for the merge gate
 set ::cr_replace_below -1e9
 set ::cr_replace {}
+set ::cr_max_fanout 8
 set ::cr_antennas 1
 source eco/code_range/eco.tcl
