@@ -312,7 +312,7 @@ CR_FINAL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(BUILD) RESULTS_DIR=$(CR_RESULTS) $(CR_DIRS) \
 	$(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES)
 CR_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(CR_CELLS) \
-	$(wildcard eco/code_range/*.tcl) $(KIT_DIR)/config.mk $(LIB_TCL) $(wildcard $(KIT_DIR)/final*.tcl)
+	eco/code_range/eco.tcl eco/code_range/$(KIT).tcl $(KIT_DIR)/config.mk $(LIB_TCL) $(wildcard $(KIT_DIR)/final*.tcl)
 
 code-range-eco: eco code-range-synth code-range-cells
 	@hash=$$( (sha256sum $(CR_INPUTS); echo "$(ORFS_SETTINGS)") | sha256sum | cut -d' ' -f1 ); \

@@ -62,7 +62,20 @@ reason = "asynchronous resets, each into its reset synchronisers (rst_n into the
 [frozen]
 start = "build/tap_adapt_asap7/eco/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_update._09009_", "u_update._09081_", "u_update._09142_", "u_update._09742_", "u_update._10003_", "u_update._10048_", "u_update._10148_", "u_update._10200_", "u_update._10253_", "u_update._10361_", "u_update._10405_", "u_update._10545_"]
+reason = "each is the last gate of a code register's bit 0 where that input had under 45 ps of setup slack at the slow corner, too little for a gate in series; eco/code_range/eco.tcl removes it and places a gate with the -64 detector as one more input at its site (runs/code_range.rst)"
 
+# the figures of the first ECO run on the released database: 553 nets whose
+# pins changed (256 new, 297 rewired) and 228 neighbours that the router
+# routed again
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 268
+
+[[goal]]
+figure = "nets_rerouted"
+max = 781

@@ -17,5 +17,6 @@ set ::cr_replace {
     AND2 {AO21x2_ASAP7_75t_SL {A A1 B A2} B high Y}
 }
 set ::cr_max_fanout 0
+set ::cr_buffer_pattern {^BUFx[0-9]+f?_ASAP7_75t_[RLS]+$}
 set ::cr_antennas 0
 source eco/code_range/eco.tcl

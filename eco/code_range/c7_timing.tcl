@@ -97,3 +97,5 @@ close $file
 puts [join $lines \n]
 report_checks -to $pins -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $::env(C7_OUT)
 report_checks -to $pins -path_delay min -corner fast -fields {fanout cap slew} -digits 3 >> $::env(C7_OUT)
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 >> $::env(C7_OUT)
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 3 >> $::env(C7_OUT)

@@ -310,31 +310,46 @@ foreach entry $replaced {
     lappend lines [format "rebuilt %s (%s) before %s, slack %.3f" {*}$entry]
 }
 
-# repair_design cannot split a held start net, so where the new loads take
-# one over the fanout limit they move behind a buffer of their own
-set fanout_buffers 0
+# repair_design cannot split a held start net, and a buffer for the new
+# loads would load it as much as they do. Where they take one over the fanout
+# limit, they move to the output of a start buffer on it (the port buffer of a
+# code register) that has room
+proc sinks {net} {
+    set count [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set moved_loads 0
 if {$::cr_max_fanout > 0} {
     dict for {name terms} $start_loads {
         set net [$block findNet $name]
-        set sinks [llength [$net getBTerms]]
+        set count [sinks $net]
+        if {$count <= $::cr_max_fanout} continue
+        set copy ""
         foreach term [$net getITerms] {
-            if {[$term isInputSignal]} {
-                incr sinks
+            set inst [$term getInst]
+            if {![$term isInputSignal] || ![regexp $::cr_buffer_pattern [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                    && [sinks [$output getNet]] + [llength $terms] <= $::cr_max_fanout} {
+                    set copy [$output getNet]
+                }
             }
         }
-        if {$sinks <= $::cr_max_fanout} continue
-        incr fanout_buffers
-        set buffer [new_cell $::cr_tap_buffer eco_clamp_fanout_$fanout_buffers {*}[location [[lindex $terms 0] getInst]]]
-        set branch [new_net eco_clamp_fanout_$fanout_buffers]
+        if {$copy eq ""} {
+            error "code range: $name has $count loads and no start buffer with room for its new ones"
+        }
         foreach term $terms {
             set inst [$term getInst]
             disconnect $term
-            connect $inst [[$term getMTerm] getName] $branch
+            connect $inst [[$term getMTerm] getName] $copy
+            incr moved_loads
         }
-        connect $buffer $::cr_tap_pins(in) $net
-        connect $buffer $::cr_tap_pins(out) $branch
-        lappend lines [format "%s: %d loads, %d new ones behind eco_clamp_fanout_%d" $name $sinks \
-            [llength $terms] $fanout_buffers]
+        lappend lines [format "%s: %d loads, %d new ones moved to %s" $name $count [llength $terms] [$copy getName]]
     }
 }
 

@@ -10,5 +10,6 @@ set ::cr_merge {sg13g2_or2_1 A B X}
 set ::cr_replace_below -1e9
 set ::cr_replace {}
 set ::cr_max_fanout 8
+set ::cr_buffer_pattern {^sg13g2_buf_[0-9]+$}
 set ::cr_antennas 1
 source eco/code_range/eco.tcl
