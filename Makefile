@@ -77,7 +77,7 @@ define stage
 	fi
 endef
 
-.PHONY: code-range-copy code-range-synth code-range-function code-range-cells code-range-eco code-range-checks code-range-signoff-level code-range-timing synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
+.PHONY: code-range-copy code-range-synth code-range-function code-range-cells code-range-eco code-range-checks code-range-signoff-level code-range-timing code-range-picture synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
 	check-reset check-scan check-power check-vt ci views signoff signoff-level power-corners integration-figures
 
 synth:
@@ -371,3 +371,11 @@ code-range-timing:
 			echo "== $$stage $$mode"; sed -n '1,/^bit 0 D/p' $(CR_TIMING)/$${stage}_$$mode.txt; \
 		done; \
 	done
+
+# the east band of the ECO's result with its new cells highlighted, for the
+# run record
+code-range-picture:
+	@test -s $(CR_RESULTS)/6_final.odb && test -s $(CR)/reports/code_range_cells.txt || \
+		{ echo "code-range picture: run make code-range-eco first"; exit 1; }
+	PICTURE_DB=$(CR_RESULTS)/6_final.odb PICTURE_CELLS=$(CR)/reports/code_range_cells.txt \
+		PICTURE_PNG=runs/$(CR_LEVEL)_east.png openroad -no_splash -exit eco/code_range/picture.tcl

@@ -63,6 +63,17 @@ reason = "asynchronous resets, each into its reset synchronisers (rst_n into the
 start = "build/tap_adapt_sg13g2/eco/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
+# the figures of the ECO run on the released database: 665 nets whose pins
+# changed (388 new, 277 rewired) and 277 neighbours that the router routed
+# again
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 388
+
+[[goal]]
+figure = "nets_rerouted"
+max = 942

@@ -424,6 +424,9 @@ foreach net [$block getNets] {
 set file [open $reports/code_range.txt w]
 puts $file [join $lines \n]
 close $file
+set file [open $reports/code_range_cells.txt w]
+puts $file [join [lsort [lmap inst $new_cells {$inst getName}]] \n]
+close $file
 puts [join $lines \n]
 
 orfs_write_db $out/6_1_fill.odb
