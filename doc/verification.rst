@@ -258,6 +258,9 @@ given below.
    * - ``make signoff-level`` (sources step)
      - ``signoff/LEVEL.sources.toml``, the sign-off configuration's feed points, is the copy of the floorplan stage's ``reports/power_sources.toml`` below its first line
      - the IHP file of the old outline against the report of the 1.5:1 outline: ``cmp`` stops at line 2
+   * - ``scripts/check_code_range_mutants.sh``
+     - release 1.2: the patched clamp passes ``test=codes_dither``, each of 16 hand edits of it fails that run, and each of 5 equivalent edits passes
+     - one equivalent edit (``<= -64``) listed as one to be caught: ``FAIL lower_le64: survives``
    * - ``scripts/vcd_strip_reals.py`` (inside ``check_idle_power.sh``)
      - the trace without the bench's real variables, on which OpenSTA's ``read_vcd`` stopped (``stoll``) on the routed databases
      - ``tests/cases/vcd_strip_reals.sh``: a trace without ``$enddefinitions``
@@ -290,3 +293,16 @@ and each alone on the RTL and the netlist (10 items on each level); all
 eight chains shift 256 bits through; the gated share is 93.6% on both
 levels; the idle ratio is 5.8% on ASAP7 (0.833 of 14.243 mW) and 8.8% on IHP
 (5.305 of 60.171 mW); the ASAP7 mix is 85.4% RVT and 0.7% SLVT.
+
+On the code-range ECO databases of release 1.2, the checks ran inside
+``make code-range-signoff-level`` in the ``make signoff`` run of afc7d83, with
+the patched RTL copy for ``check-reset``. All pass on both levels. Reset is
+known after both resets and each alone on the RTL and the netlist (10 items
+on each level); all eight chains shift 256 bits through; the gated share is
+93.6% on both levels; the idle ratio is 5.9% on ASAP7 (0.834 of 14.244 mW)
+and 8.8% on IHP (5.305 of 60.172 mW); the ASAP7 mix is 85.4% RVT and 0.8% SLVT.
+``scripts/check_scan_shift.sh`` reads an ECO level's shift period from its
+start level's limits, and ``scripts/check_reset.sh`` takes the RTL files of a
+patched copy, each changed for these runs. Their bad inputs in
+``tests/cases/`` were not run again against the ECO levels.
+

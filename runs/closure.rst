@@ -288,3 +288,25 @@ release`` ran ``signoff run --release`` on both levels against
 27 passed`` and ``SIGNOFF PASS tap_adapt_sg13g2: 28 passed``, with the bench,
 coverage and mutant checks run on the new bench (100% of lines and
 branches, 29 of 30 mutants caught on each level).
+
+Rebuilds of release 1.1
+-----------------------
+
+One ``make signoff`` on a clean clone of 7f9266c, with the lock beside it,
+exited 0 with ``SIGNOFF PASS`` on both levels (27 and 28 passed, the lock
+check included). Every figure equalled those above, and ``runs/signoff.csv``
+came out unchanged. It took 3 h 47 min on 15 cores, against 1 h 59 min for
+the clean clone of d867155, so the rebuild time is given as that range.
+
+On a new machine, whose build folder started empty, both levels were built
+again from the RTL through the ECO stage at 8 and 6 threads, and ``make
+signoff`` at afc7d83 (which also ran the release 1.2 configurations,
+``runs/code_range.rst``) gave ``SIGNOFF PASS tap_adapt_asap7: 27 passed``
+(setup +0.0151 ns, hold +0.0025 ns) and ``SIGNOFF PASS tap_adapt_sg13g2: 28
+passed`` (+0.1735 ns, +0.0420 ns), with every own check passing and power at
+11.51, 14.19 and 18.85 mW (ASAP7) and 49.56, 59.92 and 73.88 mW (IHP) at the
+slow, typical and fast corners. The IHP database is again the file with
+SHA-256 55651c72... The rows that ``runs/signoff.csv`` held for both levels
+came out unchanged. Version 1.6d of the sign-off command records 11 more
+figures for each level (areas, slack, power and exception counts), which
+``--record`` added.

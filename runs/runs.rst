@@ -52,4 +52,15 @@ tap_adapt_sg13g2 d867155, make signoff       global rt. -0.234      -4.266    +0
 tap_adapt_sg13g2 d867155, make signoff       final      -0.023      -0.023    +0.024     0          0        699,814      closure.rst
 tap_adapt_sg13g2 d867155, make signoff       ECO        +0.172      0.000     +0.043     0          0        700,563      closure.rst
 tap_adapt_sg13g2 d867155, make signoff       sign-off   +0.1735     0.000     +0.0420    --         pass     700,797      closure.rst
+tap_adapt_asap7  afc7d83, make signoff       sign-off   +0.0151     0.000     +0.0025    --         pass     4,998        closure.rst
+tap_adapt_sg13g2 afc7d83, make signoff       sign-off   +0.1735     0.000     +0.0420    --         pass     700,797      closure.rst
+tap_adapt_asap7  code range, afc7d83         ECO        +0.0070     0.000     +0.0020    0          0        5,025        code_range.rst
+tap_adapt_asap7  code range, afc7d83         sign-off   +0.0070     0.000     +0.0028    --         pass     5,025        code_range.rst
+tap_adapt_sg13g2 code range, first run       sign-off   +0.1731     0.000     +0.0421    --         pass     704,440      code_range.rst
+tap_adapt_sg13g2 code range, afc7d83         ECO        +0.172      0.000     +0.043     0          0        704,207      code_range.rst
+tap_adapt_sg13g2 code range, afc7d83         sign-off   +0.1731     0.000     +0.0421    --         pass     704,441      code_range.rst
 ================ ========================== ========== =========== ========= ========== ========== ======== ============ ======================
+
+The first sign-off run of the IHP code-range ECO failed ``electrical`` on one
+fanout of 9 (``runs/code_range.rst``); its timing is given in the row. The
+``make signoff`` run of afc7d83 reused the stages built in the same checkout.
