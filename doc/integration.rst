@@ -437,9 +437,11 @@ The tables above that come from runs are read from ``integration_figures.rst``,
 which ``scripts/integration_figures.py`` writes from the sign-off report of
 each level (``build/signoff/LEVEL/report.json``) and from the output of
 ``scripts/power_corners.sh`` on the same routed database. Each table names its
-run and commit, and the first line of the file gives the command. The file is
-written again after every sign-off run of both levels and is not edited by
-hand. The script fails without writing the file when a report is missing,
+run and commit, and the first line of the file gives the command. It holds
+both releases: ``tap_adapt_asap7`` and ``tap_adapt_sg13g2`` are release 1.1,
+and ``tap_adapt_asap7_code_range`` and ``tap_adapt_sg13g2_code_range`` are
+release 1.2, whose figures are the ones for integration. The file is written
+again after every ``make signoff`` and is not edited by hand. The script fails without writing the file when a report is missing,
 when a check that the tables need is absent or was not run, when an item
 cannot be parsed, or when the power figures come from another database than
 the sign-off run.

@@ -70,7 +70,7 @@ The release 1.1 figures come from the `make signoff` run of d867155 and its
 | Compute clock | 1.000 ns / 6.024 ns | met, +0.0151 ns | met, +0.0070 ns | met, +0.1735 ns | met, +0.1731 ns | sign-off |
 | Setup and hold, all modes and corners | no violation | +0.0151, +0.0025 ns | +0.0070, +0.0028 ns | +0.1735, +0.0420 ns | +0.1731, +0.0421 ns | sign-off |
 | Sign-off verdict | SIGNOFF PASS | PASS, 26 passed (d867155) | PASS, 28 passed (afc7d83) | PASS, 27 passed (d867155) | PASS, 29 passed (afc7d83) | sign-off |
-| Release bars | SIGNOFF PASS | PASS, 27 passed (9cfbe14) | PASS, 29 passed (afc7d83) | PASS, 28 passed (9cfbe14) | RELEASE_SG13G2 | `signoff run --release` |
+| Release bars | SIGNOFF PASS | PASS, 27 passed (9cfbe14) | PASS, 29 passed (afc7d83) | PASS, 28 passed (9cfbe14) | PASS, 30 passed (9f13533) | `signoff run --release` |
 | ECO: cells added, removed, moved; nets rerouted | moved 0; the dry run's figures | n/a | 268, 12, 0; 781 | n/a | 388, 0, 0; 942 | sign-off frozen, goals |
 | Die area | at most 8,900 / 1,045,000 um2 | 8,890.2 um2 | 8,890.2 um2 | 1,044,527 um2 | 1,044,527 um2 | sign-off goals |
 | Die width over height | 1.49 to 1.51 | 1.5000 | 1.5000 | 1.4999 | 1.4999 | sign-off goals |
@@ -142,12 +142,21 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the commit that brings this README, whose figures come from
-the `make signoff` run of afc7d83 (Status). The commits after afc7d83 add
-records and documents only. Its layouts are the databases of the
-code-range ECO, `build/LEVEL/code_range/results`, made by
-`eco/code_range/eco.tcl` from the released databases of release 1.1.
-RELEASE12_BARS
+Release 1.2 is commit RELEASE12. Its figures come from the `make signoff`
+run of afc7d83 (Status); the commits after afc7d83 add records and
+documents only. Its layouts are the databases of the code-range ECO,
+`build/LEVEL/code_range/results`, made by `eco/code_range/eco.tcl` from the
+released databases of release 1.1.
+
+In the checkout of that run, the commands of `make release` were run one
+level at a time: for ASAP7 with the records not yet committed on afc7d83,
+for IHP at 9f13533, which commits them. They gave `SIGNOFF PASS
+tap_adapt_asap7: 28 passed`, `SIGNOFF PASS tap_adapt_asap7_code_range: 29
+passed`, `SIGNOFF PASS tap_adapt_sg13g2: 29 passed` and `SIGNOFF PASS
+tap_adapt_sg13g2_code_range: 30 passed` against `runs/signoff.csv`. `make
+views` wrote both levels' release 1.2 views from the ECO databases, and the
+read-back gave `read_views tap_adapt_asap7: 17 passed, 0 failed` and
+`read_views tap_adapt_sg13g2: 17 passed, 0 failed`.
 
 To rebuild it from a clean checkout, on a machine with the tools below:
 
@@ -195,7 +204,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's function checks on both levels and on both
 code-range configurations, places both levels, runs `signoff run --early` on
 each placed database, and runs the project's floorplan and lane-count
-checks. CI_TIME
+checks. A clean clone of 9f13533 took 14.4 minutes on 15 cores with an
+empty HOME (11 passed, 0 failed).
 
 Other targets take `LEVEL=tap_adapt_asap7` (default) or
 `LEVEL=tap_adapt_sg13g2`, and `NUM_CORES`:
