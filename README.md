@@ -142,7 +142,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE12. Its figures come from the `make signoff`
+Release 1.2 is commit 8885d0d. Its figures come from the `make signoff`
 run of afc7d83 (Status); the commits after afc7d83 add records and
 documents only. Its layouts are the databases of the code-range ECO,
 `build/LEVEL/code_range/results`, made by `eco/code_range/eco.tcl` from the
