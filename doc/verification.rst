@@ -295,8 +295,9 @@ levels; the idle ratio is 5.8% on ASAP7 (0.833 of 14.243 mW) and 8.8% on IHP
 (5.305 of 60.171 mW); the ASAP7 mix is 85.4% RVT and 0.7% SLVT.
 
 On the code-range ECO databases of release 1.2, the checks ran inside
-``make code-range-signoff-level`` in the ``make signoff`` run of afc7d83, with
-the patched RTL copy for ``check-reset``. All pass on both levels. Reset is
+``make code-range-signoff-level`` in the ``make signoff`` run of afc7d83, and
+again in that of a clean clone of a1cc4f0 with the same results, with the
+patched RTL copy for ``check-reset``. All pass on both levels. Reset is
 known after both resets and each alone on the RTL and the netlist (10 items
 on each level); all eight chains shift 256 bits through; the gated share is
 93.6% on both levels; the idle ratio is 5.9% on ASAP7 (0.834 of 14.244 mW)

@@ -310,3 +310,11 @@ SHA-256 55651c72... The rows that ``runs/signoff.csv`` held for both levels
 came out unchanged. Version 1.6d of the sign-off command records 11 more
 figures for each level (areas, slack, power and exception counts), which
 ``--record`` added.
+
+The ``make signoff`` of a clean clone of a1cc4f0, with the lock beside it,
+rebuilt both released levels again before running the release 1.2 ECOs
+(``runs/code_range.rst``, Clean checkout). It gave ``SIGNOFF PASS
+tap_adapt_asap7: 27 passed`` and ``SIGNOFF PASS tap_adapt_sg13g2: 28
+passed`` with the figures above, every own check passing, ``runs/signoff.csv``
+unchanged and the IHP database again the file with SHA-256 55651c72... The
+whole run, the two ECO configurations included, took 4 h 48 min on 15 cores.

@@ -213,10 +213,65 @@ cells are highlighted: the detectors and bit-0 gates along the code registers
 at the east edge, the lane modules beside the move flags, and the reset and
 step buffers at their drivers.
 
+Clean checkout
+--------------
+
+``make signoff`` ran once on a clean clone of a1cc4f0 (release 1.2's files;
+only the README line that names the release differs from 8885d0d), with the
+lock beside it, an empty HOME and nothing in ``build/``. It rebuilt both
+released levels from the RTL to GDS and through the ECO stage side by side
+(ASAP7 at 8 threads, IHP at 6), ran each code-range ECO on its level's
+result, ran ``signoff run --record`` in full on all four configurations, then
+the own checks and ``power-corners`` on each database, and wrote
+``doc/integration_figures.rst``. It exited 0 after 4 h 48 min 28 s (17,308
+s) on 15 cores; memory in use on the machine peaked at 18.8 GB (sampled every
+30 s)::
+
+    SIGNOFF PASS tap_adapt_asap7: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tap_adapt_sg13g2: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS tap_adapt_asap7_code_range: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tap_adapt_sg13g2_code_range: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+
+The lock item passed in each of the four runs (2 of 2 items), and ``frozen``
+and ``goals`` passed on both ECO configurations. The ECO reports were those
+of the runs above: on ASAP7 ``268 new cells after repair, 553 nets routed
+again (297 had wires)``, on IHP ``388 new cells after repair, 665 nets routed
+again (277 had wires)``, with no repair round.
+
+=================================== ====================== ======================
+Figure                              ASAP7                  IHP
+=================================== ====================== ======================
+setup, release 1.1 / 1.2 (ns)       +0.0151 / +0.0070      +0.1735 / +0.1731
+hold, release 1.1 / 1.2 (ns)        +0.0025 / +0.0028      +0.0420 / +0.0421
+placed cells, 1.1 / 1.2             36,719 / 36,975        46,805 / 47,193
+power at TT, 1.1 / 1.2 (mW)         14.191 / 14.192        59.925 / 59.926
+cells added, removed, moved         268, 12, 0             388, 0, 0
+nets rerouted                       781                    942
+=================================== ====================== ======================
+
+Every figure equals that of the afc7d83 run above. The own checks passed on
+all four databases: ``check_reset`` 10 passed, ``check_scan_shift`` 8 passed
+(all eight chains), ``check_idle_power`` 4 passed and, on ASAP7,
+``check_vt_mix`` 3 passed (85.4% RVT and 0.8% SLVT on the ECO database).
+``runs/signoff.csv`` came out unchanged, and ``doc/integration_figures.rst``
+changed only in the commit that it names. The IHP released database is again
+the file with SHA-256 55651c72...
+
+In the same checkout, ``make release SIGNOFF_LEVELS=tap_adapt_sg13g2`` (begun
+while the ASAP7 ECO was still being signed off) gave ``SIGNOFF PASS
+tap_adapt_sg13g2: 29 passed`` and ``SIGNOFF PASS tap_adapt_sg13g2_code_range:
+30 passed`` in 30 min 52 s, and ``make release SIGNOFF_LEVELS=tap_adapt_asap7``
+gave ``SIGNOFF PASS tap_adapt_asap7: 28 passed`` and ``SIGNOFF PASS
+tap_adapt_asap7_code_range: 29 passed`` in 26 min 9 s. ``make views`` then wrote both levels'
+release 1.2 views from the ECO databases (IHP in 3 min 51 s, ASAP7 in 6 min
+19 s), and the read-back gave ``read_views tap_adapt_asap7: 17 passed, 0
+failed`` and ``read_views tap_adapt_sg13g2: 17 passed, 0 failed``.
+
 What was not done
 -----------------
 
 * The record's own per-mode timing is the flow's extraction. The sign-off
   command's slack is from its own extraction.
 * The ECO was judged on databases rebuilt in this checkout, not on the files
-  of an earlier machine.
+  of an earlier machine. The clean-checkout run rebuilt them again and gave
+  the same figures.

@@ -59,8 +59,13 @@ tap_adapt_asap7  code range, afc7d83         sign-off   +0.0070     0.000     +0
 tap_adapt_sg13g2 code range, first run       sign-off   +0.1731     0.000     +0.0421    --         pass     704,440      code_range.rst
 tap_adapt_sg13g2 code range, afc7d83         ECO        +0.172      0.000     +0.043     0          0        704,207      code_range.rst
 tap_adapt_sg13g2 code range, afc7d83         sign-off   +0.1731     0.000     +0.0421    --         pass     704,441      code_range.rst
+tap_adapt_asap7  a1cc4f0, clean clone        sign-off   +0.0151     0.000     +0.0025    --         pass     4,998        code_range.rst
+tap_adapt_sg13g2 a1cc4f0, clean clone        sign-off   +0.1735     0.000     +0.0420    --         pass     700,797      code_range.rst
+tap_adapt_asap7  code range, a1cc4f0 clean   sign-off   +0.0070     0.000     +0.0028    --         pass     5,025        code_range.rst
+tap_adapt_sg13g2 code range, a1cc4f0 clean   sign-off   +0.1731     0.000     +0.0421    --         pass     704,441      code_range.rst
 ================ ========================== ========== =========== ========= ========== ========== ======== ============ ======================
 
 The first sign-off run of the IHP code-range ECO failed ``electrical`` on one
 fanout of 9 (``runs/code_range.rst``); its timing is given in the row. The
-``make signoff`` run of afc7d83 reused the stages built in the same checkout.
+``make signoff`` run of afc7d83 reused the stages built in the same checkout;
+the run of a clean clone of a1cc4f0 built every stage.

@@ -23,12 +23,13 @@ well). It is a functional ECO on the signed-off layouts of release 1.1, one
 configuration for each level (`tap_adapt_asap7_code_range`,
 `tap_adapt_sg13g2_code_range`), recorded in `runs/code_range.rst`.
 
-All four configurations passed in one `make signoff` in the working checkout
-at commit afc7d83, with the stages that the same checkout had built reused
-(their inputs' hashes matched): both released levels, from the RTL to GDS
-and through the ECO stage on this machine earlier the same day, then both
-code-range ECOs. It ran the sign-off command in full with `--record` and the
-own checks on each database:
+All four configurations passed in one `make signoff` on a clean clone of
+a1cc4f0, with the lock beside it, an empty HOME and nothing in `build/`. It
+rebuilt both released levels from the RTL to GDS and through the ECO stage
+(ASAP7 at 8 threads, IHP at 6), then both code-range ECOs from those
+databases, and ran the sign-off command in full with `--record` and the own
+checks on each database. It exited 0 after 4 h 48 min 28 s (17,308 s) on 15
+cores:
 
 - **tap_adapt_asap7**: `SIGNOFF PASS tap_adapt_asap7: 27 passed`, setup
   +0.0151 ns and hold +0.0025 ns, as in release 1.1.
@@ -40,19 +41,18 @@ own checks on each database:
 - **tap_adapt_sg13g2_code_range**: `SIGNOFF PASS tap_adapt_sg13g2_code_range:
   29 passed`, setup +0.1731 ns and hold +0.0421 ns; 388 cells added, 0
   removed, 0 moved, 942 nets rerouted.
+- The lock item passed in each run (2 of 2 items), and `frozen` and the own
+  goals passed on both ECO configurations.
 - The own checks passed on all four databases (reset, all eight scan chains,
   idle power and gated share, Vt mix on ASAP7, power at three corners).
-- The rows of `runs/signoff.csv` for the released levels came out unchanged.
-  The sign-off command (1.6d) now records 11 more figures for each level
-  (areas, slack, power, exception counts), which were added.
+- `runs/signoff.csv` came out unchanged, and `doc/integration_figures.rst`
+  changed only in the commit that it names.
 - `signoff/pending` is empty.
 
-Not done: a `make signoff` of all four configurations from a clean checkout.
-The released levels were rebuilt from the RTL on this machine, since its
-build folder started empty, but the ECO configurations were then run
-through several times while they were written (`runs/code_range.rst`), and
-the run above reused those stages. A clean checkout rebuilds them with the
-same scripts and thread counts.
+Every figure equals that of the earlier `make signoff` of afc7d83, which
+reused stages built in its checkout. The IHP released database is again the
+file with SHA-256 55651c72... The run is recorded in `runs/code_range.rst`
+(Clean checkout).
 
 The RTL of both releases is that of commit 27891ec; `rtl/`, `model/` and
 `tb/` have not changed since, and release 1.2's changes to them are the
@@ -61,16 +61,16 @@ sized by the starting utilization (`runs/outlines.rst`).
 
 The release 1.1 figures come from the `make signoff` run of d867155 and its
 `make release`; this run gave the same. The release 1.2 figures come from the
-`make signoff` run of afc7d83 and the `--release` runs listed under Release
-1.2.
+`make signoff` run of the clean clone of a1cc4f0 and its `make release`
+(Release 1.2); the run of afc7d83 gave the same.
 
 | Target | Limit | tap_adapt_asap7 1.1 | tap_adapt_asap7 1.2 | tap_adapt_sg13g2 1.1 | tap_adapt_sg13g2 1.2 | Source |
 |---|---|---|---|---|---|---|
 | Tap codes | -63 to +63 from 1.2 | -64 to +63 | -63 to +63 | -64 to +63 | -63 to +63 | bench |
 | Compute clock | 1.000 ns / 6.024 ns | met, +0.0151 ns | met, +0.0070 ns | met, +0.1735 ns | met, +0.1731 ns | sign-off |
 | Setup and hold, all modes and corners | no violation | +0.0151, +0.0025 ns | +0.0070, +0.0028 ns | +0.1735, +0.0420 ns | +0.1731, +0.0421 ns | sign-off |
-| Sign-off verdict | SIGNOFF PASS | PASS, 26 passed (d867155) | PASS, 28 passed (afc7d83) | PASS, 27 passed (d867155) | PASS, 29 passed (afc7d83) | sign-off |
-| Release bars | SIGNOFF PASS | PASS, 27 passed (9cfbe14) | PASS, 29 passed (afc7d83) | PASS, 28 passed (9cfbe14) | PASS, 30 passed (9f13533) | `signoff run --release` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 26 passed (d867155) | PASS, 28 passed (a1cc4f0, clean clone) | PASS, 27 passed (d867155) | PASS, 29 passed (a1cc4f0, clean clone) | sign-off |
+| Release bars | SIGNOFF PASS | PASS, 27 passed (9cfbe14) | PASS, 29 passed (a1cc4f0, clean clone) | PASS, 28 passed (9cfbe14) | PASS, 30 passed (a1cc4f0, clean clone) | `signoff run --release` |
 | ECO: cells added, removed, moved; nets rerouted | moved 0; the dry run's figures | n/a | 268, 12, 0; 781 | n/a | 388, 0, 0; 942 | sign-off frozen, goals |
 | Die area | at most 8,900 / 1,045,000 um2 | 8,890.2 um2 | 8,890.2 um2 | 1,044,527 um2 | 1,044,527 um2 | sign-off goals |
 | Die width over height | 1.49 to 1.51 | 1.5000 | 1.5000 | 1.4999 | 1.4999 | sign-off goals |
@@ -133,9 +133,11 @@ Closed:
   clamp (`doc/verification.rst`), design review E1 to E6
   (`doc/design_review.rst`), and the record (`runs/code_range.rst`).
 
+- Release 1.2 rebuilt by one `make signoff` of all four configurations on
+  a clean clone of a1cc4f0, followed by `make release` and `make views` in
+  the same checkout (Status, Release 1.2).
+
 Open:
-- A `make signoff` of all four configurations from a clean checkout has not
-  been run (see Status).
 - Two mutants survive, one in each of the command's samples, each with an
   argument (`doc/verification.rst`). A lane-clock assertion cannot stand in
   the bench (the command's `bench/inside` rule).
@@ -143,13 +145,25 @@ Open:
 ## Release 1.2
 
 Release 1.2 is commit 8885d0d. Its figures come from the `make signoff`
-run of afc7d83 (Status); the commits after afc7d83 add records and
-documents only. Its layouts are the databases of the code-range ECO,
+run of a clean clone of a1cc4f0 (Status), which differs from 8885d0d only in
+the README line that names the release; the `make signoff` of afc7d83 gave
+the same figures, and the commits after afc7d83 add records and documents
+only. Its layouts are the databases of the code-range ECO,
 `build/LEVEL/code_range/results`, made by `eco/code_range/eco.tcl` from the
 released databases of release 1.1.
 
-In the checkout of that run, the commands of `make release` were run one
-level at a time: for ASAP7 with the records not yet committed on afc7d83,
+In the clean clone of a1cc4f0, after its `make signoff`, the commands of
+`make release` ran one level at a time (`make release
+SIGNOFF_LEVELS=LEVEL`, IHP while the ASAP7 ECO was still being signed off):
+they gave `SIGNOFF PASS tap_adapt_asap7: 28 passed`, `SIGNOFF PASS
+tap_adapt_asap7_code_range: 29 passed`, `SIGNOFF PASS tap_adapt_sg13g2: 29
+passed` and `SIGNOFF PASS tap_adapt_sg13g2_code_range: 30 passed` against
+`runs/signoff.csv`. `make views` in the same checkout wrote both levels'
+release 1.2 views from the ECO databases, and the read-back gave `read_views tap_adapt_asap7: 17 passed, 0 failed` and `read_views
+tap_adapt_sg13g2: 17 passed, 0 failed`.
+
+Earlier, in the checkout of the afc7d83 run, the commands of `make release`
+were run one level at a time: for ASAP7 with the records not yet committed on afc7d83,
 for IHP at 9f13533, which commits them. They gave `SIGNOFF PASS
 tap_adapt_asap7: 28 passed`, `SIGNOFF PASS tap_adapt_asap7_code_range: 29
 passed`, `SIGNOFF PASS tap_adapt_sg13g2: 29 passed` and `SIGNOFF PASS
@@ -158,7 +172,9 @@ views` wrote both levels' release 1.2 views from the ECO databases, and the
 read-back gave `read_views tap_adapt_asap7: 17 passed, 0 failed` and
 `read_views tap_adapt_sg13g2: 17 passed, 0 failed`.
 
-To rebuild it from a clean checkout, on a machine with the tools below:
+To rebuild it from a clean checkout, on a machine with the tools below
+(`make signoff` took 4 h 48 min on 15 cores in the clean-clone run of
+a1cc4f0):
 
     make signoff     # the released levels as for release 1.1, then both code-range ECOs, signoff run --record, own checks
     make release     # signoff run --release on all four configurations, against runs/signoff.csv
