@@ -77,7 +77,7 @@ define stage
 	fi
 endef
 
-.PHONY: code-range-copy code-range-synth code-range-function code-range-cells code-range-eco code-range-checks code-range-signoff-level code-range-timing code-range-picture synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
+.PHONY: signoff-chain code-range-copy code-range-synth code-range-function code-range-cells code-range-eco code-range-checks code-range-signoff-level code-range-timing code-range-picture synth floorplan place cts route final eco clean function early check-floorplan check-lanes release \
 	check-reset check-scan check-power check-vt ci views signoff signoff-level power-corners integration-figures
 
 synth:
@@ -153,16 +153,22 @@ power-corners: eco
 # the run figures of the integration notes, from both levels' sign-off reports
 integration-figures:
 	python3 scripts/integration_figures.py --output doc/integration_figures.rst \
-		$(foreach level,$(SIGNOFF_LEVELS) $(CR_LEVELS),--level $(level) build/signoff/$(level)/report.json \
+		$(foreach level,$(ALL_LEVELS),--level $(level) build/signoff/$(level)/report.json \
 		build/power/$(level).txt $(shell git describe --always --dirty --abbrev=7))
 
 # hand-off views of the routed level, each corner and mode in an openroad
-# session of its own (scripts/views.tcl says why): of release 1.2, the
-# code-range ECO's database, by default, or with VIEWS_OF=1.1 of the
+# session of its own (scripts/views.tcl says why): of release 1.3, the
+# spare-cell ECO's database, by default, with its spare list; with
+# VIEWS_OF=1.2 of the code-range ECO's, and with VIEWS_OF=1.1 of the
 # released ECO stage's
-VIEWS_OF ?= 1.2
-ifeq ($(VIEWS_OF),1.2)
+VIEWS_OF ?= 1.3
+ifeq ($(VIEWS_OF),1.3)
 VIEWS := $(BUILD)/views
+VIEWS_DB = $(SP_RESULTS)
+VIEWS_RUN = $(SP_FINAL) run RUN_SCRIPT
+VIEWS_FROM := spares-eco
+else ifeq ($(VIEWS_OF),1.2)
+VIEWS := $(BUILD)/views-1.2
 VIEWS_DB = $(CR_RESULTS)
 VIEWS_RUN = $(CR_FINAL) run RUN_SCRIPT
 VIEWS_FROM := code-range-eco
@@ -172,7 +178,7 @@ VIEWS_DB := $(HANDOFF)
 VIEWS_RUN = $(HANDOFF_RUN)
 VIEWS_FROM := eco
 else
-$(error VIEWS_OF must be 1.2 or 1.1)
+$(error VIEWS_OF must be 1.3, 1.2 or 1.1)
 endif
 views: $(VIEWS_FROM)
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -184,6 +190,7 @@ views: $(VIEWS_FROM)
 		$(VIEWS_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_shift_typ
 	cp $(VIEWS_DB)/6_final.gds $(VIEWS)/tap_adapt.gds
 	cp $(VIEWS_DB)/6_final.spef $(VIEWS)/tap_adapt.spef
+	if [ $(VIEWS_OF) = 1.3 ]; then cp $(SP)/reports/spares.csv $(VIEWS)/spares.csv; fi
 	@for view in tap_adapt.gds tap_adapt.lef tap_adapt.v tap_adapt_pg.v tap_adapt.spef tap_adapt_func.sdc \
 		tap_adapt_shift.sdc tap_adapt_slow.lib tap_adapt_typ.lib tap_adapt_fast.lib; do \
 		test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; done
@@ -198,33 +205,59 @@ signoff-level: eco
 	if ! tail -n +2 signoff/$(LEVEL).sources.toml | cmp -s - $(REPORTS)/power_sources.toml; then \
 		echo "FAIL power sources: signoff/$(LEVEL).sources.toml is not $(REPORTS)/power_sources.toml"; failed=1; \
 	fi; \
-	signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --record --out build/signoff/$(LEVEL) || failed=1; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(LEVEL) || failed=1; \
 	for check in check-reset check-scan check-power check-vt power-corners; do \
 		if [ $$check = check-vt ] && [ $(KIT) != asap7 ]; then continue; fi; \
 		$(MAKE) --no-print-directory $$check LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) || failed=1; \
 	done; \
 	exit $$failed
 
-# every level from the checkout to GDS, then the sign-off run and own checks,
-# both levels side by side, each at the thread count of its recorded runs,
-# since detailed routing does not repeat exactly at another count
+# every level from the checkout to GDS, its code-range ECO (release 1.2) and
+# its spare-cell ECO (release 1.3), each layout at the thread count of its
+# recorded runs, since detailed routing does not repeat exactly at another
+# count. A level's sign-off run goes side by side with the next ECO, at four
+# jobs, and a sign-off step that passed on the same inputs is not run again,
+# so the target resumes after a stop
 SIGNOFF_THREADS_tap_adapt_asap7 := 8
 SIGNOFF_THREADS_tap_adapt_sg13g2 := 6
+SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_LEVELS := tap_adapt_asap7 tap_adapt_sg13g2
 CR_LEVELS := $(addsuffix _code_range,$(SIGNOFF_LEVELS))
+SP_LEVELS := $(addsuffix _spares,$(SIGNOFF_LEVELS))
+ALL_LEVELS := $(SIGNOFF_LEVELS) $(CR_LEVELS) $(SP_LEVELS)
 
-# each level, then its code-range ECO (release 1.2) on the same thread count
+# the sign-off step of one configuration, skipped when it passed on the same
+# database and sources
+STEP = scripts/resume.sh build/signoff/$(1).passed build/signoff/$(1).log $(2) -- $(MAKE) --no-print-directory $(3) \
+	LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) SIGNOFF_JOBS=4
+
+signoff-chain:
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory eco LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) >build/signoff/$(LEVEL).build.log 2>&1 || \
+		{ echo "$(LEVEL): build failed, see build/signoff/$(LEVEL).build.log"; exit 1; }
+	@failed=0; \
+	( $(call STEP,$(LEVEL),$(HANDOFF)/6_final.odb $(HANDOFF)/6_final.gds,signoff-level) ) & base=$$!; \
+	( $(MAKE) --no-print-directory code-range-eco LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) \
+		>build/signoff/$(CR_LEVEL).build.log 2>&1 || exit 1; \
+	  ( $(call STEP,$(CR_LEVEL),$(CR_DB) $(CR_RESULTS)/6_final.gds $(CR)/synth/1_2_yosys.v,code-range-signoff-level) ) & range=$$!; \
+	  status=0; \
+	  $(MAKE) --no-print-directory spares-eco LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) \
+		>build/signoff/$(SP_LEVEL).build.log 2>&1 && \
+	  $(call STEP,$(SP_LEVEL),$(SP_DB) $(SP_RESULTS)/6_final.gds $(CR)/synth/1_2_yosys.v,spares-signoff-level) || status=1; \
+	  wait $$range || status=1; exit $$status ) & eco=$$!; \
+	wait $$base || failed=1; wait $$eco || failed=1; \
+	exit $$failed
+
 signoff:
 	@mkdir -p build/signoff
 	@failed=0; pids=; \
-	$(foreach level,$(SIGNOFF_LEVELS),( status=0; $(MAKE) --no-print-directory signoff-level LEVEL=$(level) \
-		NUM_CORES=$(SIGNOFF_THREADS_$(level)) >build/signoff/$(level).log 2>&1 || status=1; \
-		$(MAKE) --no-print-directory code-range-signoff-level LEVEL=$(level) NUM_CORES=$(SIGNOFF_THREADS_$(level)) \
-		>build/signoff/$(level)_code_range.log 2>&1 || status=1; exit $$status ) & pids="$$pids $$!";) \
+	$(foreach level,$(SIGNOFF_LEVELS),$(MAKE) --no-print-directory signoff-chain LEVEL=$(level) \
+		NUM_CORES=$(SIGNOFF_THREADS_$(level)) & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	$(MAKE) --no-print-directory integration-figures || failed=1; \
-	for level in $(SIGNOFF_LEVELS) $(CR_LEVELS); do \
-		echo "== $$level"; grep -E "^(SIGNOFF|PASS|FAIL|check_|power_corners)" build/signoff/$$level.log || true; \
+	for level in $(ALL_LEVELS); do \
+		echo "== $$level"; grep -E "^(resume|SIGNOFF|PASS|FAIL|check_|power_corners)" build/signoff/$$level.log || \
+			{ echo "no sign-off log"; failed=1; }; \
 	done; \
 	exit $$failed
 
@@ -233,13 +266,11 @@ signoff:
 release:
 	@mkdir -p build/signoff
 	@failed=0; pids=; \
-	$(foreach level,$(SIGNOFF_LEVELS),( status=0; signoff run signoff/$(level).toml --release -j $(SIGNOFF_THREADS_$(level)) \
-		--out build/signoff/$(level).release >build/signoff/$(level).release.log 2>&1 || status=1; \
-		signoff run signoff/$(level)_code_range.toml --release -j $(SIGNOFF_THREADS_$(level)) \
-		--out build/signoff/$(level)_code_range.release >build/signoff/$(level)_code_range.release.log 2>&1 \
-		|| status=1; exit $$status ) & pids="$$pids $$!";) \
+	$(foreach level,$(SIGNOFF_LEVELS),( status=0; for config in $(level) $(level)_code_range $(level)_spares; do \
+		signoff run signoff/$$config.toml --release -j $(SIGNOFF_THREADS_$(level)) --out build/signoff/$$config.release \
+		>build/signoff/$$config.release.log 2>&1 || status=1; done; exit $$status ) & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
-	for level in $(SIGNOFF_LEVELS) $(CR_LEVELS); do echo "== $$level"; tail -n 1 build/signoff/$$level.release.log; done; \
+	for level in $(ALL_LEVELS); do echo "== $$level"; tail -n 1 build/signoff/$$level.release.log; done; \
 	exit $$failed
 
 # release 1.2: tap codes clamped to -63..63, an ECO on the released databases
@@ -296,10 +327,15 @@ CR_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 CR_INVERTED := 0
 endif
 
+# written aside and moved in place only when it changed, since steps that
+# run side by side hash it
 code-range-cells:
 	@mkdir -p $(CR)
-	CR_LIBERTY='$(CR_LIBERTY)' CR_DONT_USE='$(CR_DONT_USE)' CR_INVERTED=$(CR_INVERTED) CR_CELLS=$(CR_CELLS) \
-		yosys -q -l $(CR)/cells.log -c eco/code_range/map.tcl
+	@fresh=$$(mktemp $(CR)/cells.XXXXXX) && \
+	CR_LIBERTY='$(CR_LIBERTY)' CR_DONT_USE='$(CR_DONT_USE)' CR_INVERTED=$(CR_INVERTED) CR_CELLS=$$fresh.v \
+		yosys -q -l $$fresh.log -c eco/code_range/map.tcl && \
+	if cmp -s $$fresh.v $(CR_CELLS); then rm -f $$fresh $$fresh.v $$fresh.log; echo "$(LEVEL) code-range cells: up to date"; \
+	else mv $$fresh.log $(CR)/cells.log && mv $$fresh.v $(CR_CELLS) && rm -f $$fresh; fi
 
 # the ECO on the released ECO stage's database, then the final report (its
 # own session, which extracts) and GDS of the result
@@ -343,7 +379,7 @@ code-range-checks: code-range-eco
 
 code-range-signoff-level: code-range-eco
 	@failed=0; \
-	signoff run signoff/$(CR_LEVEL).toml -j $(NUM_CORES) --record --out build/signoff/$(CR_LEVEL) || failed=1; \
+	signoff run signoff/$(CR_LEVEL).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(CR_LEVEL) || failed=1; \
 	$(MAKE) --no-print-directory code-range-checks LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) || failed=1; \
 	exit $$failed
 
@@ -379,3 +415,98 @@ code-range-picture:
 		{ echo "code-range picture: run make code-range-eco first"; exit 1; }
 	PICTURE_DB=$(CR_RESULTS)/6_final.odb PICTURE_CELLS=$(CR)/reports/code_range_cells.txt \
 		PICTURE_PNG=runs/$(CR_LEVEL)_east.png openroad -no_splash -exit eco/code_range/picture.tcl
+
+# release 1.3: clusters of spare cells with tied inputs, an ECO on the
+# release 1.2 databases (eco/spares)
+SP := $(BUILD)/spares
+SP_RESULTS := $(SP)/results
+SP_LEVEL := $(LEVEL)_spares
+SP_DB := $(SP_RESULTS)/6_final.odb
+SP_DIRS := LOG_DIR=$(SP)/logs REPORTS_DIR=$(SP)/reports OBJECTS_DIR=$(BUILD)/objects
+SP_EDIT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(KIT_DIR)/config.mk \
+	WORK_HOME=$(BUILD) RESULTS_DIR=$(CR_RESULTS) $(SP_DIRS) \
+	$(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES)
+SP_FINAL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(KIT_DIR)/config.mk \
+	WORK_HOME=$(BUILD) RESULTS_DIR=$(SP_RESULTS) $(SP_DIRS) \
+	$(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES)
+SP_INPUTS = $(CR_RESULTS)/6_final.odb $(CR_RESULTS)/6_1_fill.sdc \
+	$(addprefix $(CR_RESULTS)/,$(sort $(filter %.spef,$(CR_SPEF_FILES)))) \
+	eco/spares/eco.tcl eco/spares/$(KIT).tcl $(KIT_DIR)/config.mk $(LIB_TCL) $(wildcard $(KIT_DIR)/final*.tcl)
+
+# the distance from every start cell to a spare of every kind: the grid's
+# half-pitches plus the window's
+ifeq ($(KIT),asap7)
+SP_BOUND_UM := 31
+SP_KINDS := nand2,nor2,inv,buf,aoi21,oai21,aoi22,xor2,ao22,flop,gate
+else
+SP_BOUND_UM := 300
+SP_KINDS := nand2,nor2,inv,buf,aoi21,oai21,aoi22,xor2,mux2,flop,gate
+endif
+
+.PHONY: spares-map spares-eco spares-checks spares-signoff-level spares-function spares-timing spares-picture
+
+spares-eco: code-range-eco
+	@hash=$$( (sha256sum $(SP_INPUTS); echo "$(ORFS_SETTINGS)") | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(SP_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(SP)/eco.hash 2>/dev/null)" ]; then \
+		echo "$(LEVEL) spares eco: up to date"; \
+	else \
+		rm -f $(SP)/eco.hash && mkdir -p $(SP_RESULTS) && \
+		SP_RESULTS_DIR=$(SP_RESULTS) SP_REPORTS_DIR=$(SP)/reports \
+			$(SP_EDIT) run RUN_SCRIPT=eco/spares/$(KIT).tcl RUN_LOG_NAME_STEM=10_spares && \
+		$(SP_FINAL) VT_RECOVERY=done do-6_report do-gds && \
+		echo $$hash >$(SP)/eco.hash; \
+	fi
+
+# the windows that the ECO would choose, without the edit
+spares-map:
+	@test -s $(CR_DB) || { echo "spares map: run make code-range-eco first"; exit 1; }
+	@mkdir -p $(SP)/reports
+	SP_MAP_ONLY=1 SP_RESULTS_DIR=$(SP_RESULTS) SP_REPORTS_DIR=$(SP)/reports \
+		$(SP_EDIT) run RUN_SCRIPT=eco/spares/$(KIT).tcl RUN_LOG_NAME_STEM=10_spares_map
+
+spares-function: code-range-copy
+	signoff run signoff/$(SP_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff/$(SP_LEVEL).function
+
+# the own checks on the spare database; the design settings are release
+# 1.2's, and the spare flops stand outside the chains by name
+spares-checks: spares-eco
+	@failed=0; mkdir -p build/power; \
+	scripts/check_reset.sh $(CR_LEVEL) $(CODE_RANGE)/rtl $(SP_DB) || failed=1; \
+	SPARE_FLOPS='spare_c*_flop_*' scripts/check_scan_shift.sh $(CR_LEVEL) $(SP_DB) || failed=1; \
+	SPARE_FLOPS='spare_c*_flop_*' scripts/check_idle_power.sh $(CR_LEVEL) $(SP_DB) || failed=1; \
+	if [ $(KIT) = asap7 ]; then scripts/check_vt_mix.sh $(SP_DB) || failed=1; fi; \
+	scripts/check_spare_distance.sh $(SP_BOUND_UM) $(SP_KINDS) $(SP_DB) || failed=1; \
+	scripts/power_corners.sh $(CR_LEVEL) $(SP_DB) >build/power/$(SP_LEVEL).txt || failed=1; \
+	cat build/power/$(SP_LEVEL).txt; \
+	exit $$failed
+
+spares-signoff-level: spares-eco
+	@failed=0; \
+	signoff run signoff/$(SP_LEVEL).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(SP_LEVEL) || failed=1; \
+	$(MAKE) --no-print-directory spares-checks LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) || failed=1; \
+	exit $$failed
+
+# extracted slack per mode and corner on the start and on the ECO's result
+SP_TIMING := $(SP)/timing
+spares-timing:
+	@mkdir -p $(SP_TIMING)
+	@for file in $(CR_RESULTS)/6_final.odb $(SP_DB); do \
+		test -s $$file || { echo "spares timing: $$file missing"; exit 1; }; done
+	@for stage in start result; do \
+		folder=$(CR_RESULTS); [ $$stage = result ] && folder=$(SP_RESULTS); \
+		spef=$$(set -- $(CR_SPEF_FILES); echo "$$1 $$folder/$$2 $$3 $$folder/$$4"); \
+		for mode in func shift; do \
+			SP_DB=$$folder/6_final.odb SP_MODE=$$mode SP_SPEF="$$spef" SP_OUT=$(SP_TIMING)/$${stage}_$$mode.txt \
+				$(SP_FINAL) run RUN_SCRIPT=eco/spares/timing.tcl RUN_LOG_NAME_STEM=10_timing_$${stage}_$$mode \
+				>/dev/null || { echo "spares timing: $$stage $$mode failed, see $(SP)/logs"; exit 1; }; \
+		done; \
+	done
+	python3 eco/spares/timing_compare.py $(SP_TIMING)
+
+# the layout with the spares highlighted, for the run record
+spares-picture:
+	@test -s $(SP_DB) && test -s $(SP)/reports/spares.csv || \
+		{ echo "spares picture: run make spares-eco first"; exit 1; }
+	PICTURE_DB=$(SP_DB) PICTURE_SPARES=$(SP)/reports/spares.csv \
+		PICTURE_PNG=runs/$(SP_LEVEL).png openroad -no_splash -exit eco/spares/picture.tcl

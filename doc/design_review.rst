@@ -176,3 +176,49 @@ released databases.
      - high
      - The detector reads signals a stage earlier: the code flop outputs, the move flags, the ``STEP`` flops and the compute reset. It gives -64 for the result when the code lies in -64 to -57 and the step down reaches -64. On ASAP7, where a register's bit-0 slack is under 45 ps, the last gate of bit 0 is rebuilt with the detector as one more input (NOR2 as OAI21, OA21 as AO221, AND2 as AO21), so no level is added. The removed gates are listed under ``[frozen]`` ``except`` with that reason. The rest, and every register on IHP, get an OR2 in series.
      - ``eco/code_range/c7_timing.tcl`` on the released and the edited databases (ECO record); ``equiv`` and slack of the ASAP7 ECO configuration
+
+Review of the release 1.3 spare-cell plan
+-----------------------------------------
+
+The plan for the spare cells (clusters of spare cells with tied inputs, added
+as an ECO on the signed-off databases of release 1.2) was read against the
+requirements, the release 1.2 design and records, both kits' libraries and
+the sign-off command's notes on ECOs. The reading looked for cases in which
+the spare ECO would fail sign-off, an own check or a goal, or disturb the
+signed-off timing. Release 1.3 is not yet signed off, and the last column
+names the run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The ``[frozen]`` clock-tree item counts every flop and clock gate that is added. With ``clock_tree`` kept and no exception, the spare flops and clock gates, 38 and 19 on ASAP7 and 46 and 23 on IHP, fail ``frozen`` on both levels, although no clock reaches them.
+     - high
+     - The spare flops and clock gates are listed under ``[frozen]`` ``except`` by their instance-name patterns (``spare_c*_flop_*`` and ``spare_c*_gate_*``), with the reason that their clock inputs are tied low.
+     - ``frozen`` of ``tap_adapt_asap7_spares`` and ``tap_adapt_sg13g2_spares``
+   * - S2
+     - Five or six tie cells in a cluster cannot hold its tied inputs to 8 loads a tie. An IHP cluster ties 61 inputs low (50 gate inputs, with 3 on each MUX2, 8 flop inputs and 3 clock-gate inputs) and 2 resets high, which takes 8 TIELO and 1 TIEHI. A ``cells_added`` bound of 690 (23 clusters of 30 cells) then fails by 92, and fewer ties break IHP's fanout limit of 8.
+     - high
+     - One tie cell serves at most 8 tied inputs, which gives 8 TIELO on ASAP7 (63 inputs) and 8 TIELO and 1 TIEHI on IHP. A cluster is 33 cells on ASAP7 and 34 on IHP, and the ``cells_added`` bounds are 627 and 782 (1.7% of the placed cells).
+     - The ``cells_added`` goal and the ``electrical`` fanout items of both spare configurations
+   * - S3
+     - ASAP7's library has no two-input mux, so a cluster with 2 MUX2 cannot be built there, and a check for a spare of every kind fails everywhere on ASAP7.
+     - medium
+     - Each kit has its own cluster list. On ASAP7 two more AO22 take the place of the MUX2 pair, each of them a mux together with one of the cluster's inverters.
+     - The ECO's spare list on both levels, and the distance check over every kind
+   * - S4
+     - A distance bound of 25 um (ASAP7) and 230 um (IHP) hardly exceeds the grid's half-pitches (23.0 um and 219.9 um), so a cell at a grid corner is at the limit before its cluster sits up to 8 um or 80 um off the grid point inside its window. An IHP cluster also spreads over about 40 x 40 um at 73.6% utilization, and a cluster moved to another window fails the check by construction.
+     - medium
+     - The bound is the half-pitches plus the window's, 31 um on ASAP7 and 300 um on IHP, measured from every start cell to a spare of every kind. A cluster moved to another window stays within it.
+     - ``scripts/check_spare_distance.sh`` on both spare databases, and on a bad input (``tests/cases/spare_distance_bad.txt``), on which it must fail
+   * - S5
+     - dont_touch does not hold start wires. In release 1.2 the ASAP7 router rerouted 228 untouched neighbours, and the worst ASAP7 setup path (``u_config/update_step[2]`` to ``u_update/code_i[88]``, +7.0 ps) lost about 8 ps to a load of 0.93 fF. Under 1 fF of coupling or detour on its nets takes it below zero, and with no repair of start cells allowed the timing loop cannot end.
+     - medium
+     - No window holds a start net of a path with under 20 ps of setup slack on ASAP7 or 0.2 ns on IHP. A start path that still loses its margin is mended by moving the cluster whose wires disturbed it, or by holding the start wiring as special nets while the tie nets are routed. No start cell is touched.
+     - Extracted timing of both modes at the slow and fast corners on each spare database, before and after the ECO (``runs/spares.rst``), and the sign-off slack of both spare configurations

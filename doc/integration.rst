@@ -421,6 +421,94 @@ corner. ``make check-vt`` (``scripts/check_vt_mix.sh``) counts the flavours in
 the routed database and judges both shares. The mix depends on the final
 layout and is taken from that check.
 
+Spare cells
+-----------
+
+Release 1.3 adds spare cells to the layouts of release 1.2, so that a later
+mask revision can take a small logic change in the metal layers alone.
+Release 1.3 is not yet signed off.
+
+Each layout carries clusters of spare cells with tied inputs. On ASAP7 a 4 x 4
+grid of clusters covers the 111.4 x 72.6 um core, and one more cluster sits
+beside each of the update unit, the register file and the sequencer. That is
+19 clusters of 33 cells, 627 cells in all. On IHP a 5 x 4 grid covers the
+1,211.5 x 790.0 um core, with the same three clusters beside the units, which
+gives 23 clusters of 34 cells, 782 cells in all. The ASAP7 spares are RVT
+cells (suffix ``_ASAP7_75t_R``).
+
+Every spare is named ``spare_cNN_KIND_K``. NN is the cluster number. The grid
+clusters are numbered row by row from the south-west corner, 00 to 15 on ASAP7
+and 00 to 19 on IHP, and the three clusters beside the units follow. KIND is
+given below, and K counts the cells of one kind in the cluster from 0.
+
+============= =================== ==================== =========== =================
+Kind          ASAP7 cell          IHP cell             Per cluster KIND
+============= =================== ==================== =========== =================
+NAND2         ``NAND2x1``         ``sg13g2_nand2_1``   4           ``nand2``
+NOR2          ``NOR2x1``          ``sg13g2_nor2_1``    4           ``nor2``
+inverter      ``INVx1``           ``sg13g2_inv_1``     2           ``inv``
+buffer        ``BUFx2``           ``sg13g2_buf_1``     2           ``buf``
+AOI21         ``AOI21x1``         ``sg13g2_a21oi_1``   2           ``aoi21``
+OAI21         ``OAI21x1``         ``sg13g2_o21ai_1``   2           ``oai21``
+AOI22         ``AOI22x1``         ``sg13g2_a22oi_1``   2           ``aoi22``
+XOR2          ``XOR2x1``          ``sg13g2_xor2_1``    2           ``xor2``
+two-input mux ``AO22x1`` with one ``sg13g2_mux2_1``    2           ``ao22`` (ASAP7),
+              of the inverters                                     ``mux2`` (IHP)
+scan flop     ``SDFHx1``          ``sg13g2_sdfrbpq_1`` 2           ``flop``
+clock gate    ``ICGx1``           ``sg13g2_slgcp_1``   1           ``gate``
+tie low       ``TIELOx1``         ``sg13g2_tielo``     8           ``tielo``
+tie high      none                ``sg13g2_tiehi``     0 (ASAP7),  ``tiehi``
+                                                       1 (IHP)
+============= =================== ==================== =========== =================
+
+The ASAP7 library has no two-input mux, so two ``AO22x1`` stand in for the
+mux pair, each forming a mux with one of the cluster's inverters.
+
+Every input is tied so that the output is static. The gate inputs, the clock
+gate's clock, enable and test enable, and the flops' clock, data, scan data
+and scan enable go to a TIELO. The active-low reset of the IHP flop goes to
+the TIEHI. No tie drives more than 8 inputs. An ASAP7 cluster ties 63 inputs
+low, and an IHP cluster 61 low and 2 high. Outputs are left open. The tie
+nets are named ``spare_cNN_low_K`` and ``spare_cNN_high_K``.
+
+===== ============================================= ======================================
+Tie   ASAP7 pins                                    IHP pins
+===== ============================================= ======================================
+TIELO every gate input, ``SDFHx1`` ``D``, ``SI``,   every gate input, ``sg13g2_sdfrbpq_1``
+      ``SE`` and ``CLK``, ``ICGx1`` ``ENA``, ``SE`` ``D``, ``SCD``, ``SCE`` and ``CLK``,
+      and ``CLK``                                   ``sg13g2_slgcp_1`` ``GATE``, ``SCE``
+                                                    and ``CLK``
+TIEHI none                                          ``sg13g2_sdfrbpq_1`` ``RESET_B``
+===== ============================================= ======================================
+
+The spare flops have no clock and take no clock power. They are outside the
+scan chains. A spare flop taken into use is therefore unscanned, and the
+change that uses it must say so.
+
+Every start cell lies within 31 um (ASAP7) or 300 um (IHP) Manhattan distance
+of a spare of every kind. The bound is the grid's half-pitches plus those of
+the window in which a cluster is placed. ``scripts/check_spare_distance.sh``
+checks it on each level's spare database.
+
+``make views`` writes a spare list for each level with the views
+(``spares.csv`` in the views folder). It gives the instance, cell, location
+and cluster of every spare.
+
+A metal-only change reconnects spare inputs from their tie nets to the logic,
+and spare outputs to their loads, in the metal layers only. The cells stay in
+place. The change is proved by a sign-off configuration whose ``[frozen]``
+table has the release 1.3 database as its start and keeps:
+
+.. code-block:: toml
+
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+
+``base_layers`` requires the same cells in the same places, fill included, so
+only the metal and via layers may differ. The changed nets appear in the
+figure ``nets_rerouted``. A spare flop taken into use must be clocked from an
+existing clock net or clock-gate output, and stays outside the scan chains.
+No metal-only change has been made on these layouts.
+
 Software
 --------
 

@@ -47,13 +47,13 @@ if ! cp "$database" "$work/design.odb"; then
     finish
 fi
 DATABASE=$work/design.odb LIBERTY="$typical_libraries" SCAN_DATA_PIN=$scan_data_pin CHAINS=$work/chains.txt \
-    timeout 900 openroad -exit -no_splash -threads 1 scripts/scan_chains.tcl >"$work/chains.log" 2>&1
+    OUTSIDE=$work/outside.txt GATE_PATTERN=$gate_pattern timeout 900 openroad -exit -no_splash -threads 1 scripts/scan_chains.tcl >"$work/chains.log" 2>&1
 if [ -z "$netlist" ]; then
     netlist=$work/netlist.v
     DATABASE=$work/design.odb NETLIST=$netlist timeout 900 openroad -exit -no_splash -threads 1 \
         scripts/write_netlist.tcl >"$work/netlist.log" 2>&1
 fi
-if [ ! -s "$work/chains.txt" ] || [ ! -s "$netlist" ]; then
+if [ ! -s "$work/chains.txt" ] || [ ! -f "$work/outside.txt" ] || [ ! -s "$netlist" ]; then
     item FAIL "$level: chains or netlist not written, see $work/chains.log and $work/netlist.log"
     finish
 fi
@@ -73,6 +73,38 @@ while read -r chain fields; do
 done <"$work/chains.txt"
 if [ "$(wc -l <"$work/chains.txt")" -ne 8 ]; then
     item FAIL "$level: $(wc -l <"$work/chains.txt") of 8 chains traced, see $work/chains.log"
+fi
+
+# flops outside the chains: the synchronisers' first stages, the reset
+# synchronisers (asynchronous clear, no scan twin) and the spare flops named
+# in SPARE_FLOPS; any other is an unscanned flop
+expected=('*_sync/first_stage*' 'u_clk_reset/*' 'u_pclk_reset/*' 'u_pclk_core_reset/*')
+spare_flops=${SPARE_FLOPS:-}
+plain=0
+spares=0
+unexpected=()
+while read -r name master; do
+    if [ -n "$spare_flops" ] && [[ $name == $spare_flops ]]; then
+        spares=$((spares + 1))
+        continue
+    fi
+    known=0
+    for pattern in "${expected[@]}"; do
+        if [[ $name == $pattern ]]; then
+            known=1
+            break
+        fi
+    done
+    if [ $known = 1 ]; then
+        plain=$((plain + 1))
+    else
+        unexpected+=("$name ($master)")
+    fi
+done <"$work/outside.txt"
+if [ ${#unexpected[@]} -eq 0 ]; then
+    item PASS "flops outside the chains: $plain synchroniser and reset flops, $spares spare flops${spare_flops:+ ($spare_flops)}"
+else
+    item FAIL "flops outside the chains: ${#unexpected[@]} unscanned, such as ${unexpected[0]}; $plain synchroniser and reset flops, $spares spare flops${spare_flops:+ ($spare_flops)}"
 fi
 
 # the netlist in Verilator, from a random state

@@ -52,9 +52,16 @@ set gate_pattern $::env(GATE_PATTERN)
 set flops 0
 set gated 0
 set sources {}
+# spare flops have their clock tied low and are counted apart
+set spare_pattern [expr {[info exists ::env(SPARE_FLOPS)] ? $::env(SPARE_FLOPS) : ""}]
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match $gate_pattern [$master getName]]} continue
+    if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+        incr spares
+        continue
+    }
     incr flops
     set clock_pin NULL
     foreach pin [$inst getITerms] {
@@ -70,7 +77,8 @@ foreach inst [$block getInsts] {
 }
 set share [expr {$flops ? 100.0 * $gated / $flops : 0.0}]
 report_item "gated flops" [expr {$flops > 0 && $share >= $gated_share_min_pct}] \
-    [format "%d of %d, %.1f%% (at least %.1f%%); clock sources %s" $gated $flops $share $gated_share_min_pct $sources]
+    [format "%d of %d, %.1f%% (at least %.1f%%); clock sources %s; %d spare flops apart" $gated $flops $share \
+        $gated_share_min_pct $sources $spares]
 
 # parasitics
 set routed 0

@@ -37,6 +37,7 @@ proc reached {net inversions} {
 # one line a chain: its number, then its flop count, inversions and flops,
 # or the reason that it could not be traced
 set chains [open $::env(CHAINS) w]
+set in_chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -67,6 +68,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             break
         }
         dict set seen $object 1
+        dict set in_chains $object 1
         lappend cells [$object getName]
 
         set outputs {}
@@ -92,3 +94,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
 }
 close $chains
+
+# flops and latches that no chain reaches, clock gates aside
+set outside [open $::env(OUTSIDE) w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match $::env(GATE_PATTERN) [$master getName]]} continue
+    if {![dict exists $in_chains $inst]} {
+        puts $outside "[string map {\\ {}} [$inst getName]] [$master getName]"
+    }
+}
+close $outside

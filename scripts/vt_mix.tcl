@@ -19,9 +19,13 @@ proc report_item {name ok figure} {
 set counts {R 0 L 0 SL 0}
 set left_out 0
 set unknown {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {[string match spare_c* [$inst getName]]} {
+        incr spares
+    }
     if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match -nocase *decap* $name]} {
         incr left_out
     } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavor]} {
@@ -33,8 +37,8 @@ foreach inst [$block getInsts] {
 set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
 
 report_item "cells by flavor" [expr {$total > 0 && [llength $unknown] == 0}] \
-    [format "%d RVT, %d LVT, %d SLVT; %d fill, tap and decap cells left out; %d of no flavor%s" \
-        [dict get $counts R] [dict get $counts L] [dict get $counts SL] $left_out [llength $unknown] \
+    [format "%d RVT, %d LVT, %d SLVT, %d spares among them; %d fill, tap and decap cells left out; %d of no flavor%s" \
+        [dict get $counts R] [dict get $counts L] [dict get $counts SL] $spares $left_out [llength $unknown] \
         [expr {[llength $unknown] ? ", such as [lindex $unknown 0]" : ""}]]
 if {$total == 0} {
     set total 1
