@@ -87,3 +87,25 @@ tap_adapt_sg13g2_code_range,sweep_cycles_at_8_lanes,2176
 tap_adapt_sg13g2_code_range,synth_cells,38491
 tap_adapt_sg13g2_code_range,timed_endpoints,18222
 tap_adapt_sg13g2_code_range,wire_length_um,1.91842e+06
+tap_adapt_sg13g2_spares,bench_idle_from_ns,27750
+tap_adapt_sg13g2_spares,bench_idle_to_ns,42810
+tap_adapt_sg13g2_spares,bench_lanes,4
+tap_adapt_sg13g2_spares,bench_power_from_ns,27527
+tap_adapt_sg13g2_spares,bench_power_to_ns,106176
+tap_adapt_sg13g2_spares,bench_sweep_cycles,4352
+tap_adapt_sg13g2_spares,bench_update_latency,7
+tap_adapt_sg13g2_spares,cell_area_um2,714331
+tap_adapt_sg13g2_spares,core_area_um2,957125
+tap_adapt_sg13g2_spares,die_area_um2,1.04453e+06
+tap_adapt_sg13g2_spares,die_aspect,1.49992
+tap_adapt_sg13g2_spares,excepted_endpoints,940
+tap_adapt_sg13g2_spares,exceptions,14
+tap_adapt_sg13g2_spares,hold_slack_ns,0.042079
+tap_adapt_sg13g2_spares,max_delays_ns,6
+tap_adapt_sg13g2_spares,period_ns,6.024
+tap_adapt_sg13g2_spares,power_mw,59.9356
+tap_adapt_sg13g2_spares,setup_slack_ns,0.172759
+tap_adapt_sg13g2_spares,sweep_cycles_at_8_lanes,2176
+tap_adapt_sg13g2_spares,synth_cells,38491
+tap_adapt_sg13g2_spares,timed_endpoints,18222
+tap_adapt_sg13g2_spares,wire_length_um,1.92872e+06

@@ -67,7 +67,122 @@ being rebuilt:
   warnings (STA-1652) in the final report. The nets are now named
   ``spare_cNN_low_K`` and ``spare_cNN_high_K``.
 - On ASAP7, 1,258 nets carry paths with under 20 ps of setup slack, most of
-  them in the lanes. Counted with every wire on every layer, the window of
-  the grid point at (71.7, 29.4) um found no clear window within 36 um, and
-  others moved up to 23.5 um. Only the cells and the M1 to M3 wires of a
-  critical net now count.
+  them in the lanes. Counted with every wire on every layer over the whole
+  8 x 8 um window, the grid point at (71.7, 29.4) um found no clear window
+  within 36 um, and others moved up to 23.5 um. Only the cells and the M1 to
+  M3 wires of a critical net now count, and only inside the cluster's own
+  cells widened by a guard band (0.5 um, 5 um on IHP). Even so the lane
+  clusters moved 11.5 to 16.5 um, which leaves start cells in the middle of
+  the lanes up to 35.4 um from a cluster, over the 31 um bound. Within the
+  search reach (6 um, 60 um on IHP) a cluster now takes the nearest clear
+  window, and where there is none, the window whose cells hold the least
+  critical nets (highest worst slack, then fewest nets), which is recorded.
+- The first ASAP7 run stopped in the detailed router's third pass with
+  ``[ERROR DRT-1231] Pin u_gradient/gradient_i\[138\]$_DFFE_PP_/D does not
+  have access point``, on a start net that the ECO had not touched. The flop
+  lies 1.5 um east of the cells of the cluster beside the update unit, in a
+  row where the fill beside it had changed, and the router had ripped the
+  net up with its neighbours. That net's wire is now destroyed before the incremental global
+  routing (``sp_free_pins`` in ``eco/spares/asap7.tcl``), so it is routed
+  from scratch.
+
+IHP
+---
+
+The 23 clusters took these windows (``build/tap_adapt_sg13g2/spares/reports/spares.txt``;
+coordinates in um, the critical nets counted in the target's 80 x 80 um
+window). Where a window moved, the reason is that of the first window
+refused. No cluster holds a critical net, since only 28 nets carry a path
+with under 0.2 ns of setup slack. The long moves come from the flops, whose
+16.8 um gaps are scarce in the lanes and selects at 73.6% utilization.
+
+======= ============ ================= ======== ================= ====== ===================
+Cluster Target       Target point      Critical Window centre     Moved  First refused for
+======= ============ ================= ======== ================= ====== ===================
+c00     grid 0,0     141.31, 121.43    5        141.31, 111.43    10.0   a critical net
+c01     grid 1,0     383.62, 121.43    1        383.62, 116.43    5.0    a critical net
+c02     grid 2,0     625.92, 121.43    0        605.92, 121.43    20.0   too few free sites
+c03     grid 3,0     868.22, 121.43    0        888.22, 121.43    20.0   too few free sites
+c04     grid 4,0     1110.53, 121.43   0        1115.53, 121.43   5.0    too few free sites
+c05     grid 0,1     141.31, 318.94    1        81.31, 318.94     60.0   too few free sites
+c06     grid 1,1     383.62, 318.94    1        383.62, 313.94    5.0    a critical net
+c07     grid 2,1     625.92, 318.94    0        475.92, 318.94    150.0  too few free sites
+c08     grid 3,1     868.22, 318.94    0        893.22, 333.94    40.0   too few free sites
+c09     grid 4,1     1110.53, 318.94   0        1110.53, 318.94   0.0
+c10     grid 0,2     141.31, 516.44    0        86.31, 516.44     55.0   too few free sites
+c11     grid 1,2     383.62, 516.44    1        378.62, 521.44    10.0   a critical net
+c12     grid 2,2     625.92, 516.44    0        630.92, 511.44    10.0   too few free sites
+c13     grid 3,2     868.22, 516.44    0        868.22, 516.44    0.0
+c14     grid 4,2     1110.53, 516.44   0        1125.53, 521.44   20.0   too few free sites
+c15     grid 0,3     141.31, 713.95    0        101.31, 713.95    40.0   too few free sites
+c16     grid 1,3     383.62, 713.95    0        383.62, 763.95    50.0   too few free sites
+c17     grid 2,3     625.92, 713.95    0        625.92, 768.95    55.0   too few free sites
+c18     grid 3,3     868.22, 713.95    0        868.22, 713.95    0.0
+c19     grid 4,3     1110.53, 713.95   0        1110.53, 713.95   0.0
+c20     u_update     1044.35, 475.03   2        1054.35, 470.03   15.0   too few free sites
+c21     u_apb        650.47, 64.55     0        650.47, 64.55     0.0
+c22     u_sequencer  627.11, 79.38     0        617.11, 79.38     10.0   too few free sites
+======= ============ ================= ======== ================= ====== ===================
+
+``make spares-eco LEVEL=tap_adapt_sg13g2 NUM_CORES=6`` added 782 cells (23
+clusters of 22 gates, 2 ``sg13g2_sdfrbpq_1``, 1 ``sg13g2_slgcp_1``, 8
+``sg13g2_tielo`` and 1 ``sg13g2_tiehi``), and the detailed placer moved none
+of them. The detailed router took 15 min 39 s at 4 threads in the trial, and
+``check_antennas`` found no violation, so no diode was added.
+
+The bound on ``nets_rerouted`` is the figure of a first ``signoff run --only
+frozen`` on the result, 487: the 207 new tie nets (23 clusters of 9 ties) and
+280 start nets that the router ripped up and routed again beside them.
+
+Extracted slack of every endpoint before and after (``make spares-timing``,
+worst slack in ns; the largest loss is that of any single endpoint, most of
+which have ample slack):
+
+====== ====== ====== ========= ========== ======= ===========================================
+Mode   Corner Check  Start     Result     Change  Largest loss at one endpoint
+====== ====== ====== ========= ========== ======= ===========================================
+func   slow   setup  0.1719    0.1716     -0.0003 67.5 ps (``gen_lane[1]`` sample register)
+func   fast   setup  2.2839    2.2843     +0.0004 20.1 ps (the same register)
+func   slow   hold   0.1895    0.1894     -0.0001 22.5 ps (``u_gradient/read_data[39]`` scan data)
+func   fast   hold   0.0430    0.0429     -0.0001 8.3 ps (the same pin)
+shift  slow   setup  4.7521    4.7521     +0.0000 67.4 ps
+shift  fast   setup  5.5515    5.5515     +0.0000 20.1 ps
+shift  slow   hold   0.1896    0.1895     -0.0001 22.5 ps
+shift  fast   hold   0.0430    0.0429     -0.0001 8.3 ps
+====== ====== ====== ========= ========== ======= ===========================================
+
+``signoff run signoff/tap_adapt_sg13g2_spares.toml --record`` (in the
+checkout of a5a3aa9, with ``-j 6``) gave::
+
+    SIGNOFF PASS tap_adapt_sg13g2_spares: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+
+with setup +0.1728 ns and hold +0.0421 ns (release 1.2: +0.1731 ns and
++0.0421 ns), ``frozen`` 7 of 7 (``clock_tree``: the 69 spare flops and clock
+gates allowed by ``except``), ``electrical`` 19 of 19 and goals 10 of 10
+(cells_added 782, cells_moved, cells_removed and cells_resized 0,
+nets_rerouted 487). The record check is not applicable on the run that
+writes the configuration's first rows in ``runs/signoff.csv``. The spare ECO
+was then rebuilt with the scripts as committed, and the database came out
+the same file (SHA-256 0e4278dd...), so the record and the own checks below
+judge one layout.
+
+The own checks on that database (``make spares-checks``): reset 10 of 10;
+scan 9 of 9, all eight chains shifting and ``flops outside the chains: 14
+synchroniser and reset flops, 46 spare flops (spare_c*_flop_*)``; gated flops
+4,132 of 4,413 (93.6%) with the 46 spare flops apart, idle ratio 8.8%; and
+the distance check 11 of 11, the farthest start cell 261.5 um from a buffer
+spare (bound 300 um). Workload power is 49.57, 59.93 and 73.90 mW at the
+slow, typical and fast corners (``make power-corners`` figures in
+``build/power/tap_adapt_sg13g2_spares.txt``). ``make spares-signoff-level
+LEVEL=tap_adapt_sg13g2`` exited 0.
+
+Both new checks were seen to fail on a bad input. The scan check on the same
+database without the spare flops named gave ``FAIL flops outside the chains:
+46 unscanned, such as spare_c22_flop_1 (sg13g2_sdfrbpq_1)``, and the distance
+check on ``tests/cases/spare_distance_bad.txt`` fails a kind with no spare
+and one too far away (CI runs it).
+
+.. image:: tap_adapt_sg13g2_spares.png
+
+IHP after the spare ECO, the 782 spares highlighted (``make spares-picture
+LEVEL=tap_adapt_sg13g2``).

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs the landing checks: the sign-off command's function checks on both
-# levels and on both code-range ECO configurations, both levels through
+# levels and on the code-range and spare-cell ECO configurations, the spare
+# distance check on its test cases, both levels through
 # placement, the early sign-off run on each
 # placed database, and the project's own floorplan and lane-count checks.
 set -u
@@ -40,6 +41,24 @@ make code-range-function LEVEL=tap_adapt_asap7 NUM_CORES=4 >"$logs/function_asap
 record function_asap7_code_range $?
 make code-range-function LEVEL=tap_adapt_sg13g2 NUM_CORES=4 >"$logs/function_sg13g2_code_range.log" 2>&1
 record function_sg13g2_code_range $?
+# release 1.3: the spare-cell configuration, on release 1.2's design
+make spares-function LEVEL=tap_adapt_sg13g2 NUM_CORES=4 >"$logs/function_sg13g2_spares.log" 2>&1
+record function_sg13g2_spares $?
+
+# the spare distance check on a layout that meets its bound and on one that
+# does not
+python3 scripts/spare_distance.py --bound 31 --kinds nand2,flop tests/cases/spare_distance_good.txt \
+    >"$logs/spare_distance.log" 2>&1
+status=$?
+if [ $status -eq 0 ] && ! python3 scripts/spare_distance.py --bound 31 --kinds nand2,flop,gate \
+        tests/cases/spare_distance_bad.txt >>"$logs/spare_distance.log" 2>&1; then
+    grep -q '^FAIL gate: no spare of this kind' "$logs/spare_distance.log" && \
+        grep -q '^FAIL flop: 1 spares' "$logs/spare_distance.log"
+    status=$?
+else
+    status=1
+fi
+record spare_distance $status
 scripts/check_lanes.sh >"$logs/check_lanes.log" 2>&1
 record check_lanes $?
 

@@ -48,7 +48,16 @@ deck in the kit, traces metal to pins. The ECO limits are the figures of its
 dry run (`runs/code_range.rst`), and per-corner figures are in
 `doc/integration_figures.rst`.
 
-Release 1.3 is in progress and not yet signed off. Its figures go here.
+Release 1.3 (spare cells for metal-only changes, an ECO on the release 1.2
+layouts) is in progress. Its IHP configuration `tap_adapt_sg13g2_spares` is
+at `SIGNOFF PASS` (29 passed, `signoff run --record` in the checkout of
+a5a3aa9; the database rebuilt with the committed scripts is the same file): setup +0.1728 ns and hold +0.0421 ns, 782
+cells added, 0 moved, removed or resized, 487 nets rerouted, and every own
+check passing on its database (reset 10/10, scan 9/9 with the 46 spare flops
+named outside the chains, gated share 93.6% with the spares apart, idle ratio
+8.8%, every start cell within 261.5 um of a spare of every kind against 300).
+The ASAP7 configuration `tap_adapt_asap7_spares` is not yet signed off.
+`runs/spares.rst` records the ECO and its trials.
 
 ## Releases
 
@@ -78,7 +87,10 @@ Open:
 - Two mutants survive, one in each of the command's samples, each with an
   argument (`doc/verification.rst`).
 - A lane-clock assertion cannot stand in the bench (`bench/inside` rule).
-- Release 1.3 (spare cells) is not yet signed off.
+- Release 1.3 (spare cells) is not signed off: the ASAP7 spare ECO and its
+  sign-off run are not finished, and neither spare configuration has passed
+  `signoff run --release`. The six-configuration `make signoff` from a clean
+  checkout has not been run.
 
 ## Rebuilding a release
 
