@@ -437,9 +437,11 @@ SP_INPUTS = $(CR_RESULTS)/6_final.odb $(CR_RESULTS)/6_1_fill.sdc \
 # half-pitches plus the window's
 ifeq ($(KIT),asap7)
 SP_BOUND_UM := 31
+SP_TIME_UNIT := ps
 SP_KINDS := nand2,nor2,inv,buf,aoi21,oai21,aoi22,xor2,ao22,flop,gate
 else
 SP_BOUND_UM := 300
+SP_TIME_UNIT := ns
 SP_KINDS := nand2,nor2,inv,buf,aoi21,oai21,aoi22,xor2,mux2,flop,gate
 endif
 
@@ -502,7 +504,7 @@ spares-timing:
 				>/dev/null || { echo "spares timing: $$stage $$mode failed, see $(SP)/logs"; exit 1; }; \
 		done; \
 	done
-	python3 eco/spares/timing_compare.py $(SP_TIMING)
+	python3 eco/spares/timing_compare.py $(SP_TIMING) $(SP_TIME_UNIT)
 
 # the layout with the spares highlighted, for the run record
 spares-picture:

@@ -43,6 +43,28 @@ tap_adapt_asap7_code_range,sweep_cycles_at_8_lanes,2176
 tap_adapt_asap7_code_range,synth_cells,35408
 tap_adapt_asap7_code_range,timed_endpoints,18222
 tap_adapt_asap7_code_range,wire_length_um,170033
+tap_adapt_asap7_spares,bench_idle_from_ns,4728
+tap_adapt_asap7_spares,bench_idle_to_ns,7228
+tap_adapt_asap7_spares,bench_lanes,4
+tap_adapt_asap7_spares,bench_power_from_ns,4675
+tap_adapt_asap7_spares,bench_power_to_ns,17731
+tap_adapt_asap7_spares,bench_sweep_cycles,4352
+tap_adapt_asap7_spares,bench_update_latency,7
+tap_adapt_asap7_spares,cell_area_um2,5094.15
+tap_adapt_asap7_spares,core_area_um2,8091.13
+tap_adapt_asap7_spares,die_area_um2,8890.15
+tap_adapt_asap7_spares,die_aspect,1.50002
+tap_adapt_asap7_spares,excepted_endpoints,940
+tap_adapt_asap7_spares,exceptions,14
+tap_adapt_asap7_spares,hold_slack_ns,0.002523
+tap_adapt_asap7_spares,max_delays_ns,1
+tap_adapt_asap7_spares,period_ns,1
+tap_adapt_asap7_spares,power_mw,14.1929
+tap_adapt_asap7_spares,setup_slack_ns,0.006801
+tap_adapt_asap7_spares,sweep_cycles_at_8_lanes,2176
+tap_adapt_asap7_spares,synth_cells,35408
+tap_adapt_asap7_spares,timed_endpoints,18222
+tap_adapt_asap7_spares,wire_length_um,170577
 tap_adapt_sg13g2,bench_idle_from_ns,27750
 tap_adapt_sg13g2,bench_idle_to_ns,42810
 tap_adapt_sg13g2,bench_lanes,4

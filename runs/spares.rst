@@ -186,3 +186,112 @@ and one too far away (CI runs it).
 
 IHP after the spare ECO, the 782 spares highlighted (``make spares-picture
 LEVEL=tap_adapt_sg13g2``).
+
+``signoff run signoff/tap_adapt_sg13g2_spares.toml --release`` then gave
+``SIGNOFF PASS tap_adapt_sg13g2_spares: 30 passed``, the record check
+included.
+
+ASAP7
+-----
+
+The 19 clusters took these windows (coordinates in um; critical nets counted
+in the target's 8 x 8 um window). On ASAP7 1,287 nets carry a path with
+under 20 ps of setup slack, and in the lanes no window within the 6 um reach
+is clear of them, so six clusters took the least critical window in reach.
+Their cells lie beside nets whose worst paths have 15.6 to 18.7 ps, and none
+beside the start's worst paths (+7.0 ps).
+
+======= ============ ============== ======== ============== ===== ================ =====================
+Cluster Target       Target point   Critical Window centre  Moved First refused    Held (worst slack)
+======= ============ ============== ======== ============== ===== ================ =====================
+c00     grid 0,0     15.98, 11.24   0        15.98, 11.24   0.0
+c01     grid 1,0     43.83, 11.24   22       43.83, 7.24    4.0   critical nets
+c02     grid 2,0     71.68, 11.24   12       70.68, 8.24    4.0   critical nets    2 nets (18.7 ps)
+c03     grid 3,0     99.53, 11.24   3        99.53, 11.74   0.5   a critical net
+c04     grid 0,1     15.98, 29.40   0        15.98, 29.40   0.0
+c05     grid 1,1     43.83, 29.40   61       38.83, 29.90   5.5   critical nets    10 nets (15.6 ps)
+c06     grid 2,1     71.68, 29.40   47       77.18, 29.40   5.5   critical nets    9 nets (16.1 ps)
+c07     grid 3,1     99.53, 29.40   0        99.53, 29.40   0.0
+c08     grid 0,2     15.98, 47.55   0        15.98, 47.55   0.0
+c09     grid 1,2     43.83, 47.55   48       47.33, 45.05   6.0   critical nets    8 nets (17.0 ps)
+c10     grid 2,2     71.68, 47.55   59       68.18, 49.55   5.5   critical nets    13 nets (15.9 ps)
+c11     grid 3,2     99.53, 47.55   0        99.53, 47.55   0.0
+c12     grid 0,3     15.98, 65.71   0        15.98, 65.71   0.0
+c13     grid 1,3     43.83, 65.71   74       45.33, 69.71   5.5   critical nets    20 nets (15.9 ps)
+c14     grid 2,3     71.68, 65.71   14       71.18, 69.21   4.0   critical nets
+c15     grid 3,3     99.53, 65.71   0        99.53, 65.71   0.0
+c16     u_update     97.25, 40.93   0        97.25, 40.93   0.0
+c17     u_apb        45.80, 5.42    3        45.80, 5.42    0.0
+c18     u_sequencer  93.14, 5.32    1        93.14, 5.32    0.0
+======= ============ ============== ======== ============== ===== ================ =====================
+
+``make spares-eco LEVEL=tap_adapt_asap7 NUM_CORES=8`` added 627 cells (19
+clusters of 22 gates, 2 ``SDFHx1``, 1 ``ICGx1`` and 8 ``TIELOx1``, all RVT),
+and the detailed placer moved none. With the net of
+``u_gradient/gradient_i[138]`` (``sum_i[10]``) routed from scratch, the
+detailed router finished in its third pass. The ECO stage took 1 h 16 min,
+beside other runs.
+
+The bound on ``nets_rerouted`` is the figure of a first ``signoff run --only
+frozen`` on the result, 359: the 152 new tie nets (19 clusters of 8 ties),
+``sum_i[10]`` and 206 start nets that the router routed again beside them.
+
+Extracted slack before and after (``make spares-timing``, in ps, the kit's
+unit):
+
+====== ====== ====== ========= ========== ======= ====================================
+Mode   Corner Check  Start     Result     Change  Largest loss at one endpoint
+====== ====== ====== ========= ========== ======= ====================================
+func   slow   setup  7.0086    6.8011     -0.2075 3.8 ps (``u_apb/response_data[24]``)
+func   fast   setup  314.7159  314.6048   -0.1111 1.6 ps
+func   slow   hold   13.7527   13.6932    -0.0595 2.9 ps
+func   fast   hold   2.7812    2.5235     -0.2577 1.9 ps (a lane product register)
+shift  slow   setup  858.1494  858.1725   +0.0231 1.4 ps
+shift  fast   setup  930.6738  930.6852   +0.0114 1.0 ps
+shift  slow   hold   25.3141   25.2969    -0.0172 1.4 ps
+shift  fast   hold   -1.4213   -1.4187    +0.0026 0.9 ps (``u_config`` clock gate enable)
+====== ====== ====== ========= ========== ======= ====================================
+
+The script times with the flow's one extracted SPEF at both corners, and in
+shift mode at the fast corner it reads -1.4 ps of hold on the start as well
+as on the result. Sign-off, which extracts each corner itself, passed hold in
+every mode and corner on both databases, so the figure is the script's
+method and not the layout's. It is left as found.
+
+``signoff run signoff/tap_adapt_asap7_spares.toml --record`` (in the checkout
+of 5d7be4a, ``-j 8``) gave::
+
+    SIGNOFF PASS tap_adapt_asap7_spares: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+with setup +0.0068 ns and hold +0.0025 ns, against +0.0070 ns and +0.0028
+ns for release 1.2. ``frozen`` passed 7 of 7 (``clock_tree``: the 57 spare
+flops and clock gates allowed by ``except``) and goals 10 of 10 (cells_added
+627, cells_moved, cells_removed and cells_resized 0, nets_rerouted 359). The
+worst setup path lost 0.2 ps and the worst hold path 0.3 ps of their
+release 1.2 margin. Both stay positive at sign-off, but the plan asks that no
+start path lose its margin, and no cluster has yet been moved to mend it.
+That is an open item.
+
+The own checks on that database (``make spares-checks``): reset 10 of 10;
+scan 9 of 9 with ``flops outside the chains: 14 synchroniser and reset
+flops, 38 spare flops (spare_c*_flop_*)``; gated flops 4,132 of 4,413
+(93.6%) with the 38 spare flops apart, idle ratio 5.9%; Vt mix 85.6% RVT and
+0.8% SLVT, the 627 spares among the cells counted; and the distance check 11
+of 11, the farthest start cell 27.9 um from a clock-gate spare (bound 31 um).
+Workload power is 11.51, 14.19 and 18.85 mW at the slow, typical and fast
+corners, and ``make spares-signoff-level LEVEL=tap_adapt_asap7`` exited 0.
+
+.. image:: tap_adapt_asap7_spares.png
+
+ASAP7 after the spare ECO, the 627 spares highlighted (``make spares-picture
+LEVEL=tap_adapt_asap7``).
+
+Open
+----
+
+- On ASAP7 six clusters sit beside nets with paths of 15.6 to 18.7 ps of
+  setup slack, since no window in reach was clear, and the worst setup and
+  hold paths lost 0.2 ps and 0.3 ps. Moving the clusters that disturbed them
+  has not been tried.
+- The six-configuration ``make signoff`` from a clean checkout has not been
+  run, nor ``make views`` of release 1.3.

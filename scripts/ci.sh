@@ -41,9 +41,14 @@ make code-range-function LEVEL=tap_adapt_asap7 NUM_CORES=4 >"$logs/function_asap
 record function_asap7_code_range $?
 make code-range-function LEVEL=tap_adapt_sg13g2 NUM_CORES=4 >"$logs/function_sg13g2_code_range.log" 2>&1
 record function_sg13g2_code_range $?
-# release 1.3: the spare-cell configuration, on release 1.2's design
+# release 1.3: the spare-cell configurations, on release 1.2's design, side
+# by side
+make spares-function LEVEL=tap_adapt_asap7 NUM_CORES=4 >"$logs/function_asap7_spares.log" 2>&1 &
+spares_asap7=$!
 make spares-function LEVEL=tap_adapt_sg13g2 NUM_CORES=4 >"$logs/function_sg13g2_spares.log" 2>&1
 record function_sg13g2_spares $?
+wait $spares_asap7
+record function_asap7_spares $?
 
 # the spare distance check on a layout that meets its bound and on one that
 # does not

@@ -19,7 +19,9 @@ def read(path):
 
 def main():
     folder = pathlib.Path(sys.argv[1])
-    print(f"{'mode':6} {'corner':6} {'check':6} {'start ns':>9} {'result ns':>9} {'change':>8}  "
+    unit = sys.argv[2]
+    to_ps = 1000.0 if unit == "ns" else 1.0
+    print(f"{'mode':6} {'corner':6} {'check':6} {'start ' + unit:>9} {'result ' + unit:>9} {'change':>8}  "
           f"{'endpoints':>9}  largest loss")
     for mode in ("func", "shift"):
         start = read(folder / f"start_{mode}.txt")
@@ -35,7 +37,7 @@ def main():
             loss, endpoint = losses[-1]
             check = "setup" if side == "max" else "hold"
             print(f"{mode:6} {corner:6} {check:6} {worst_start:9.4f} {worst_result:9.4f} "
-                  f"{worst_result - worst_start:+8.4f}  {len(keys):9d}  {loss * 1000:.1f} ps at {endpoint}"
+                  f"{worst_result - worst_start:+8.4f}  {len(keys):9d}  {loss * to_ps:.1f} ps at {endpoint}"
                   + (f"; {len(missing)} endpoints not timed in the result" if missing else ""))
 
 

@@ -26,7 +26,8 @@ which differs from 8885d0d only in the README line that names the release.
 |---|---|---|---|---|
 | Tap codes | -63 to +63 | -63 to +63 | -63 to +63 | bench |
 | Setup and hold at 1.000 ns / 6.024 ns, all modes and corners | no violation | +0.0070 ns, +0.0028 ns | +0.1731 ns, +0.0421 ns | sign-off |
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | `signoff run --record` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed |
+| Release bars (`--release`) | SIGNOFF PASS | not yet run | PASS, 30 passed | `signoff run --record` |
 | Release bars | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | `signoff run --release` |
 | ECO cells moved, added (removed), nets rerouted | 0, at most 268 / 388, at most 781 / 942 | 0, 268 (12), 781 | 0, 388 (0), 942 | sign-off frozen, goals |
 | Die area, width over height | at most 8,900 / 1,045,000 um2, 1.49 to 1.51 | 8,890.2 um2, 1.5000 | 1,044,527 um2, 1.4999 | sign-off goals |
@@ -48,16 +49,23 @@ deck in the kit, traces metal to pins. The ECO limits are the figures of its
 dry run (`runs/code_range.rst`), and per-corner figures are in
 `doc/integration_figures.rst`.
 
-Release 1.3 (spare cells for metal-only changes, an ECO on the release 1.2
-layouts) is in progress. Its IHP configuration `tap_adapt_sg13g2_spares` is
-at `SIGNOFF PASS` (29 passed, `signoff run --record` in the checkout of
-a5a3aa9; the database rebuilt with the committed scripts is the same file): setup +0.1728 ns and hold +0.0421 ns, 782
-cells added, 0 moved, removed or resized, 487 nets rerouted, and every own
-check passing on its database (reset 10/10, scan 9/9 with the 46 spare flops
-named outside the chains, gated share 93.6% with the spares apart, idle ratio
-8.8%, every start cell within 261.5 um of a spare of every kind against 300).
-The ASAP7 configuration `tap_adapt_asap7_spares` is not yet signed off.
-`runs/spares.rst` records the ECO and its trials.
+Release 1.3 adds spare cells with tied inputs for metal-only changes, as an
+ECO on the release 1.2 layouts (19 clusters, 627 cells on ASAP7; 23
+clusters, 782 cells on IHP). Both spare configurations are at `SIGNOFF PASS`
+from `signoff run --record` in the working checkout, ASAP7 at 5d7be4a and
+IHP at a5a3aa9 (`runs/spares.rst`). They are not yet released: the
+six-configuration `make signoff` from a clean checkout has not been run.
+
+| Figure | Limit or goal, ASAP7 / IHP | tap_adapt_asap7_spares | tap_adapt_sg13g2_spares |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed |
+| Release bars (`--release`) | SIGNOFF PASS | not yet run | PASS, 30 passed |
+| Setup and hold, all modes and corners | no violation | +0.0068 ns, +0.0025 ns | +0.1728 ns, +0.0421 ns |
+| Cells added, moved, removed, resized | at most 627 / 782, 0, 0, 0 | 627, 0, 0, 0 | 782, 0, 0, 0 |
+| Nets rerouted | at most 359 / 487 (first run) | 359 | 487 |
+| Farthest start cell from a spare of every kind | 31 / 300 um | 27.9 um | 261.5 um |
+| Own checks: reset, scan, idle and gated, Vt | pass | 10/10, 9/9, 4/4, 3/3 | 10/10, 9/9, 4/4, n/a |
+| Power at the workload, typical corner | reported | 14.19 mW | 59.94 mW |
 
 ## Releases
 
@@ -87,10 +95,14 @@ Open:
 - Two mutants survive, one in each of the command's samples, each with an
   argument (`doc/verification.rst`).
 - A lane-clock assertion cannot stand in the bench (`bench/inside` rule).
-- Release 1.3 (spare cells) is not signed off: the ASAP7 spare ECO and its
-  sign-off run are not finished, and neither spare configuration has passed
-  `signoff run --release`. The six-configuration `make signoff` from a clean
-  checkout has not been run.
+- Release 1.3 is not released. Both spare configurations pass sign-off,
+  but the six-configuration `make signoff` from a clean checkout, `signoff
+  run --release` on the ASAP7 spare configuration and `make views` of
+  release 1.3 have not been run.
+- On ASAP7 six spare clusters sit beside nets with 15.6 to 18.7 ps of setup
+  slack (no window in reach was clear of them), and the worst setup and hold
+  paths lost 0.2 ps and 0.3 ps against release 1.2. Moving those clusters has
+  not been tried.
 
 ## Rebuilding a release
 
