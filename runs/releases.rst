@@ -69,8 +69,14 @@ passed, 0 failed`` and ``read_views tap_adapt_sg13g2: 17 passed, 0 failed``.
 Release 1.3
 -----------
 
-Release 1.3 is not yet signed off. Its runs will be recorded in
-``runs/spares.rst``.
+Release 1.3 adds spare cells to both release 1.2 layouts
+(``runs/spares.rst``). ``signoff run --record`` gave ``SIGNOFF PASS
+tap_adapt_asap7_spares: 28 passed`` and ``SIGNOFF PASS
+tap_adapt_sg13g2_spares: 29 passed`` in the working checkout, with the own
+checks passing on both databases, and ``signoff run --release`` on the files
+of 39e807d gave 29 and 30 passed. Commit 39e807d is the candidate. The
+six-configuration ``make signoff`` from a clean checkout and ``make views``
+of release 1.3 have not been run, so the release is not yet made.
 
 Figures
 -------

@@ -272,6 +272,10 @@ release 1.2 margin. Both stay positive at sign-off, but the plan asks that no
 start path lose its margin, and no cluster has yet been moved to mend it.
 That is an open item.
 
+``signoff run signoff/tap_adapt_asap7_spares.toml --release`` at 39e807d gave
+``SIGNOFF PASS tap_adapt_asap7_spares: 29 passed``, the record check
+included.
+
 The own checks on that database (``make spares-checks``): reset 10 of 10;
 scan 9 of 9 with ``flops outside the chains: 14 synchroniser and reset
 flops, 38 spare flops (spare_c*_flop_*)``; gated flops 4,132 of 4,413

@@ -27,7 +27,7 @@ which differs from 8885d0d only in the README line that names the release.
 | Tap codes | -63 to +63 | -63 to +63 | -63 to +63 | bench |
 | Setup and hold at 1.000 ns / 6.024 ns, all modes and corners | no violation | +0.0070 ns, +0.0028 ns | +0.1731 ns, +0.0421 ns | sign-off |
 | Sign-off verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed |
-| Release bars (`--release`) | SIGNOFF PASS | not yet run | PASS, 30 passed | `signoff run --record` |
+| Release bars (`--release`) | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | `signoff run --record` |
 | Release bars | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed | `signoff run --release` |
 | ECO cells moved, added (removed), nets rerouted | 0, at most 268 / 388, at most 781 / 942 | 0, 268 (12), 781 | 0, 388 (0), 942 | sign-off frozen, goals |
 | Die area, width over height | at most 8,900 / 1,045,000 um2, 1.49 to 1.51 | 8,890.2 um2, 1.5000 | 1,044,527 um2, 1.4999 | sign-off goals |
@@ -53,13 +53,15 @@ Release 1.3 adds spare cells with tied inputs for metal-only changes, as an
 ECO on the release 1.2 layouts (19 clusters, 627 cells on ASAP7; 23
 clusters, 782 cells on IHP). Both spare configurations are at `SIGNOFF PASS`
 from `signoff run --record` in the working checkout, ASAP7 at 5d7be4a and
-IHP at a5a3aa9 (`runs/spares.rst`). They are not yet released: the
-six-configuration `make signoff` from a clean checkout has not been run.
+IHP at a5a3aa9, and both pass `signoff run --release` on the files of 39e807d
+(`runs/spares.rst`). Commit 39e807d is the release 1.3 candidate. It is not
+released yet, because the six-configuration `make signoff` from a clean
+checkout has not been run.
 
 | Figure | Limit or goal, ASAP7 / IHP | tap_adapt_asap7_spares | tap_adapt_sg13g2_spares |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed |
-| Release bars (`--release`) | SIGNOFF PASS | not yet run | PASS, 30 passed |
+| Release bars (`--release`) | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed |
 | Setup and hold, all modes and corners | no violation | +0.0068 ns, +0.0025 ns | +0.1728 ns, +0.0421 ns |
 | Cells added, moved, removed, resized | at most 627 / 782, 0, 0, 0 | 627, 0, 0, 0 | 782, 0, 0, 0 |
 | Nets rerouted | at most 359 / 487 (first run) | 359 | 487 |
@@ -74,7 +76,7 @@ six-configuration `make signoff` from a clean checkout has not been run.
 | 1.0 | 6981e0a | both levels signed off at the 1.5:1 outline | `tap_adapt_asap7`, `tap_adapt_sg13g2` | `runs/closure.rst` |
 | 1.1 | 9cfbe14 | release 1.0 rebuilt by one `make signoff` from a clean clone of d867155, with reads at a compute reset's response edge tested | `tap_adapt_asap7`, `tap_adapt_sg13g2` | `runs/closure.rst` |
 | 1.2 | 8885d0d | tap codes clamped at -63 and +63, an ECO on the release 1.1 layouts, rebuilt in one `make signoff` from a clean clone of a1cc4f0 | `tap_adapt_asap7_code_range`, `tap_adapt_sg13g2_code_range` | `runs/code_range.rst` |
-| 1.3 (in progress) | | spare cells for metal-only changes, an ECO on the release 1.2 layouts | `tap_adapt_asap7_spares`, `tap_adapt_sg13g2_spares` | `runs/spares.rst` |
+| 1.3 (candidate) | 39e807d | spare cells for metal-only changes, an ECO on the release 1.2 layouts | `tap_adapt_asap7_spares`, `tap_adapt_sg13g2_spares` | `runs/spares.rst` |
 
 Every release has the RTL of commit 27891ec, patched in release 1.2 by
 `eco/code_range/`. `runs/releases.rst` records each release's sign-off runs.
@@ -95,10 +97,10 @@ Open:
 - Two mutants survive, one in each of the command's samples, each with an
   argument (`doc/verification.rst`).
 - A lane-clock assertion cannot stand in the bench (`bench/inside` rule).
-- Release 1.3 is not released. Both spare configurations pass sign-off,
-  but the six-configuration `make signoff` from a clean checkout, `signoff
-  run --release` on the ASAP7 spare configuration and `make views` of
-  release 1.3 have not been run.
+- Release 1.3 is not released. Both spare configurations pass sign-off and
+  the release bars, but the six-configuration `make signoff` from a clean
+  checkout and `make views` of release 1.3 (with its spare lists) have not
+  been run.
 - On ASAP7 six spare clusters sit beside nets with 15.6 to 18.7 ps of setup
   slack (no window in reach was clear of them), and the worst setup and hold
   paths lost 0.2 ps and 0.3 ps against release 1.2. Moving those clusters has
