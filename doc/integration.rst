@@ -197,10 +197,12 @@ Clock              ASAP7      IHP        Mode
 Both clocks carry 30 ps of setup and 8 ps of hold uncertainty on ASAP7, and
 150 ps and 50 ps on IHP, in both modes. Cell and net delays are derated by 5%
 early and late. The two clocks are asynchronous, and the parent needs no phase
-relation between them. Every path between them ends in a two-flop
-synchroniser or in a register that a handshake qualifies, and is bounded at
-1.0 ns (ASAP7) or 6.0 ns (IHP) by ``set_max_delay -ignore_clock_latency`` with
-no hold check. The clock tree is built inside the block from the ``clk`` and
+relation between them. In the functional mode the pclk period must be at
+least twice the clk period. The parent may stop pclk outside an APB reset;
+accesses and handshakes in flight continue when it runs again. Every path
+between them ends in a two-flop synchroniser or in a register that a handshake
+qualifies, and is bounded at 1.0 ns (ASAP7) or 6.0 ns (IHP) by
+``set_max_delay -ignore_clock_latency`` with no hold check. The clock tree is built inside the block from the ``clk`` and
 ``pclk`` pins, with root gates for the history and each lane.
 
 The port budgets below count from the mean arrival of each clock at the
@@ -517,6 +519,10 @@ After a compute reset, software writes the configuration, commits it, checks
 Commit). The converged radio normally sits with ``FREEZE`` set and both
 streams running, which is the idle state whose power the specification
 limits.
+
+The codes step against the sign of the conjugate correlation, which reduces
+the residual only if tap k adds its code (I + jQ) times its delayed reference
+to the received signal, so the canceller must apply the codes with that sign.
 
 Figures
 -------

@@ -47,19 +47,25 @@ APB
 
 The register file follows APB (AMBA 3) without ``pprot`` and ``pstrb``.
 ``paddr[1:0]`` must be 0. Accesses to registers held in the APB domain
-complete with no wait state. Accesses that need the compute domain (a commit,
-and reads of gradients and codes) hold ``pready`` low until the handshake with
-the compute domain completes. While the APB domain is in reset, ``pready``,
-``pslverr`` and ``prdata`` are 0, so no transfer completes.
+complete with no wait state. Accesses that need the compute domain are a
+commit and reads of gradients and codes. A gradient or code read holds
+``pready`` low until its handshake with the compute domain completes, and a
+``COMMIT`` write completes at once (see Commit). While the APB domain is in
+reset, ``pready``, ``pslverr`` and ``prdata`` are 0, so no transfer
+completes.
 
 An access completes with ``pslverr`` set, and changes nothing, when:
 
 * the address is not in the map below or ``paddr[1:0]`` is not 0,
 * it writes a read-only register,
-* it writes ``WINDOW`` with a value outside 256 to 4,096,
+* it writes ``WINDOW`` with a value outside 256 to 4,096 (the whole 32-bit
+  word is compared),
 * it needs the compute domain while that domain is in reset, as seen by the
   APB domain (``STATUS.CORE_RESET``), or its handshake is cut by a compute
   reset.
+
+An access refused when it is judged completes with no wait state, also while
+a commit is in flight.
 
 An access is judged at the ``pclk`` edge that ends its setup phase, against
 the state before that edge, and its response follows in the access phase.
@@ -94,7 +100,8 @@ staged value, which may not have been committed.
 * ``CONFIG_VALID``: a commit has been taken since the last compute reset.
 * ``FROZEN``: the sequencer is in the frozen state.
 * ``MISMATCH``: sticky, set in any cycle in which exactly one of the two
-  stream valids is registered. A commit or a compute reset clears it.
+  stream valids is registered. A commit or a compute reset clears it, and a
+  mismatch in the cycle of the commit's copy is not kept.
 * ``COMMIT_BUSY``: a commit handshake is in flight.
 * ``CORE_RESET``: the APB domain sees the compute domain in reset.
 
@@ -112,14 +119,17 @@ high, request low, acknowledge low. The write itself completes at once.
 * A write to a staging register or to ``COMMIT`` while a commit is in flight
   (``COMMIT_BUSY``) waits with ``pready`` low until the handshake has
   completed. So no staging register changes while the request or acknowledge
-  is high. A commit written during a commit is a second, full commit.
+  is high. After a reset that cut a commit, they also wait until its
+  acknowledge has fallen, although ``COMMIT_BUSY`` reads 0. A commit written
+  during a commit is a second, full commit.
 * Two commits written back to back both take effect, in order. The second
   waits for the first to complete.
 * A commit written while the compute domain is in reset completes with
-  ``pslverr`` and is not taken. A commit judged at the edge at which
-  ``CORE_RESET`` is set completes without error, and the reset cancels its
-  request. Like any compute reset, that leaves ``CONFIG_VALID`` clear until
-  the next commit.
+  ``pslverr`` and is not taken. A ``COMMIT`` write still waiting when
+  ``CORE_RESET`` is set completes with ``pslverr`` and is not taken. A
+  commit judged at the edge at which ``CORE_RESET`` is set completes without
+  error, and the reset cancels its request. Like any compute reset, that
+  leaves ``CONFIG_VALID`` clear until the next commit.
 * A compute reset that cuts a commit handshake cancels it: the APB domain
   drops the request and ``COMMIT_BUSY`` at once. After the reset the compute
   domain acts on a request only once it has seen the request low through its

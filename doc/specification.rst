@@ -76,7 +76,7 @@ a window of 1,024 samples and a hold-off of 64, each bank takes 1,088 cycles,
 so all 16 taps are updated once every 4,352 cycles at 4 lanes. The sweep time
 scales inversely with the lane count and equals 2,176 cycles at 8 lanes.
 
-A window can start in cycle ``n`` only when all of these hold in cycle ``n``:
+A window starts in the first cycle ``n`` in which all of these hold:
 
 * a commit has been taken since the compute reset (``STATUS.CONFIG_VALID``),
 * the sequencer is not frozen and ``FREEZE`` as seen in the compute domain is
@@ -161,8 +161,10 @@ Saturation of the sums
 The sums saturate at -2^31 and 2^31 - 1. Each combined product lies within
 ±2^17 (``|pI| <= 128 * 512 + 128 * 512``), so a window of 4,096 samples gives
 at most 2^29 in magnitude, and saturation is never reached from the ports.
-The saturation logic is built as required and is excluded from coverage and
-mutant analysis with this bound as the reason. The model implements it.
+The saturation logic is built as required, and the model implements it. No
+sign-off configuration excludes it from coverage or mutant analysis. It lies
+in a function, and the coverage check leaves function bodies out of its
+count.
 
 Update latency
 ~~~~~~~~~~~~~~
