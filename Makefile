@@ -158,12 +158,20 @@ integration-figures:
 
 # hand-off views of the routed level, each corner and mode in an openroad
 # session of its own (scripts/views.tcl says why): of release 1.3, the
-# spare-cell ECO's database, by default, with its spare list; with
-# VIEWS_OF=1.2 of the code-range ECO's, and with VIEWS_OF=1.1 of the
-# released ECO stage's
+# compute-reset ECO's database with its shift-mode constraints, by default;
+# with VIEWS_OF=1.2 of the code-range ECO's, with VIEWS_OF=1.1 of the
+# released ECO stage's, and with VIEWS_OF=spares of the spare-cell ECO's,
+# with its spare list
 VIEWS_OF ?= 1.3
+VIEW_SDCS :=
 ifeq ($(VIEWS_OF),1.3)
 VIEWS := $(BUILD)/views
+VIEWS_DB = $(RS_RESULTS)
+VIEWS_RUN = $(RS_FINAL) run RUN_SCRIPT
+VIEWS_FROM := core-reset-eco
+VIEW_SDCS := VIEW_SDC_shift=eco/core_reset/$(LEVEL)_shift.sdc
+else ifeq ($(VIEWS_OF),spares)
+VIEWS := $(BUILD)/views-spares
 VIEWS_DB = $(SP_RESULTS)
 VIEWS_RUN = $(SP_FINAL) run RUN_SCRIPT
 VIEWS_FROM := spares-eco
@@ -178,7 +186,7 @@ VIEWS_DB := $(HANDOFF)
 VIEWS_RUN = $(HANDOFF_RUN)
 VIEWS_FROM := eco
 else
-$(error VIEWS_OF must be 1.3, 1.2 or 1.1)
+$(error VIEWS_OF must be 1.3, 1.2, 1.1 or spares)
 endif
 views: $(VIEWS_FROM)
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -186,11 +194,11 @@ views: $(VIEWS_FROM)
 		VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DIR=$(abspath $(VIEWS)) \
 			$(VIEWS_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_func_$$corner || exit 1; \
 	done
-	VIEW_CORNER=typ VIEW_MODE=shift VIEW_DIR=$(abspath $(VIEWS)) \
+	VIEW_CORNER=typ VIEW_MODE=shift VIEW_DIR=$(abspath $(VIEWS)) $(VIEW_SDCS) \
 		$(VIEWS_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_shift_typ
 	cp $(VIEWS_DB)/6_final.gds $(VIEWS)/tap_adapt.gds
 	cp $(VIEWS_DB)/6_final.spef $(VIEWS)/tap_adapt.spef
-	if [ $(VIEWS_OF) = 1.3 ]; then cp $(SP)/reports/spares.csv $(VIEWS)/spares.csv; fi
+	if [ $(VIEWS_OF) = spares ]; then cp $(SP)/reports/spares.csv $(VIEWS)/spares.csv; fi
 	@for view in tap_adapt.gds tap_adapt.lef tap_adapt.v tap_adapt_pg.v tap_adapt.spef tap_adapt_func.sdc \
 		tap_adapt_shift.sdc tap_adapt_slow.lib tap_adapt_typ.lib tap_adapt_fast.lib; do \
 		test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; done
@@ -213,7 +221,7 @@ signoff-level: eco
 	exit $$failed
 
 # every level from the checkout to GDS, its code-range ECO (release 1.2) and
-# its spare-cell ECO (release 1.3), each layout at the thread count of its
+# its compute-reset ECO (release 1.3), each layout at the thread count of its
 # recorded runs, since detailed routing does not repeat exactly at another
 # count. A level's sign-off run goes side by side with the next ECO, at four
 # jobs, and a sign-off step that passed on the same inputs is not run again,
@@ -223,8 +231,8 @@ SIGNOFF_THREADS_tap_adapt_sg13g2 := 6
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_LEVELS := tap_adapt_asap7 tap_adapt_sg13g2
 CR_LEVELS := $(addsuffix _code_range,$(SIGNOFF_LEVELS))
-SP_LEVELS := $(addsuffix _spares,$(SIGNOFF_LEVELS))
-ALL_LEVELS := $(SIGNOFF_LEVELS) $(CR_LEVELS) $(SP_LEVELS)
+RS_LEVELS := $(addsuffix _core_reset,$(SIGNOFF_LEVELS))
+ALL_LEVELS := $(SIGNOFF_LEVELS) $(CR_LEVELS) $(RS_LEVELS)
 
 # the sign-off step of one configuration, skipped when it passed on the same
 # database and sources
@@ -241,9 +249,9 @@ signoff-chain:
 		>build/signoff/$(CR_LEVEL).build.log 2>&1 || exit 1; \
 	  ( $(call STEP,$(CR_LEVEL),$(CR_DB) $(CR_RESULTS)/6_final.gds $(CR)/synth/1_2_yosys.v,code-range-signoff-level) ) & range=$$!; \
 	  status=0; \
-	  $(MAKE) --no-print-directory spares-eco LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) \
-		>build/signoff/$(SP_LEVEL).build.log 2>&1 && \
-	  $(call STEP,$(SP_LEVEL),$(SP_DB) $(SP_RESULTS)/6_final.gds $(CR)/synth/1_2_yosys.v,spares-signoff-level) || status=1; \
+	  $(MAKE) --no-print-directory core-reset-eco LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) \
+		>build/signoff/$(RS_LEVEL).build.log 2>&1 && \
+	  $(call STEP,$(RS_LEVEL),$(RS_DB) $(RS_RESULTS)/6_final.gds $(RS_SYNTH),core-reset-signoff-level) || status=1; \
 	  wait $$range || status=1; exit $$status ) & eco=$$!; \
 	wait $$base || failed=1; wait $$eco || failed=1; \
 	exit $$failed
@@ -266,7 +274,7 @@ signoff:
 release:
 	@mkdir -p build/signoff
 	@failed=0; pids=; \
-	$(foreach level,$(SIGNOFF_LEVELS),( status=0; for config in $(level) $(level)_code_range $(level)_spares; do \
+	$(foreach level,$(SIGNOFF_LEVELS),( status=0; for config in $(level) $(level)_code_range $(level)_core_reset; do \
 		signoff run signoff/$$config.toml --release -j $(SIGNOFF_THREADS_$(level)) --out build/signoff/$$config.release \
 		>build/signoff/$$config.release.log 2>&1 || status=1; done; exit $$status ) & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
@@ -416,8 +424,122 @@ code-range-picture:
 	PICTURE_DB=$(CR_RESULTS)/6_final.odb PICTURE_CELLS=$(CR)/reports/code_range_cells.txt \
 		PICTURE_PNG=runs/$(CR_LEVEL)_east.png openroad -no_splash -exit eco/code_range/picture.tcl
 
-# release 1.3: clusters of spare cells with tied inputs, an ECO on the
-# release 1.2 databases (eco/spares)
+# release 1.3: the compute-reset view that changes only at pclk edges and the
+# requests that clear with rst_n, an ECO on the release 1.2 databases
+# (eco/core_reset); its patches apply on top of release 1.2's
+CORE_RESET := build/core_reset
+CORE_RESET_PATCHES := $(CODE_RANGE_PATCHES) $(sort $(wildcard eco/core_reset/*.patch))
+
+core-reset-copy:
+	@hash=$$(sha256sum $$(find rtl model tb -type f | sort) $(CORE_RESET_PATCHES) | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(CORE_RESET)/copy.hash 2>/dev/null)" ]; then \
+		echo "core-reset copy: up to date"; \
+	else \
+		mkdir -p build && fresh=$$(mktemp -d build/core_reset.XXXXXX) && cp -r rtl model tb $$fresh/ && \
+		for patch in $(CORE_RESET_PATCHES); do patch -s -p1 -d $$fresh <$$patch || exit 1; done && \
+		echo $$hash >$$fresh/copy.hash && rm -rf $(CORE_RESET) && mv $$fresh $(CORE_RESET) && \
+		echo "core-reset copy: $(CORE_RESET)"; \
+	fi
+
+# the patched copy synthesised with the released settings, for equivalence
+# and for the names of the new registers
+RS := $(BUILD)/core_reset
+RS_VERILOG := $(sort $(wildcard rtl/*.sv) rtl/reset_view_sync.sv) rtl/$(KIT)/clock_gate.sv
+RS_SYNTH := $(RS)/synth/1_2_yosys.v
+RS_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(KIT_DIR)/config.mk \
+	WORK_HOME=$(RS)/synth RESULTS_DIR=$(RS)/synth LOG_DIR=$(RS)/synth/logs REPORTS_DIR=$(RS)/synth/reports \
+	OBJECTS_DIR=$(RS)/synth/objects $(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES='$(addprefix $(CORE_RESET)/,$(RS_VERILOG))'
+
+core-reset-synth: core-reset-copy
+	@mkdir -p $(RS)/synth
+	@hash=$$( ( (cd $(CORE_RESET) && sha256sum $(RS_VERILOG)); sha256sum $(filter-out rtl/%,$(SYNTH_INPUTS))) | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(RS_SYNTH) ] && [ "$$hash" = "$$(cat $(RS)/synth.hash 2>/dev/null)" ]; then \
+		echo "$(LEVEL) core-reset synth: up to date"; \
+	else \
+		rm -f $(RS)/synth.hash && $(RS_ORFS) do-yosys-canonicalize do-yosys && echo $$hash >$(RS)/synth.hash; \
+	fi
+
+RS_LEVEL := $(LEVEL)_core_reset
+
+core-reset-function: core-reset-copy
+	signoff run signoff/$(RS_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff/$(RS_LEVEL).function
+
+# the ECO on release 1.2's database, then the final report (its own session,
+# which extracts) and GDS of the result
+RS_RESULTS := $(RS)/results
+RS_DB := $(RS_RESULTS)/6_final.odb
+RS_DIRS := LOG_DIR=$(RS)/logs REPORTS_DIR=$(RS)/reports OBJECTS_DIR=$(BUILD)/objects
+RS_EDIT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(KIT_DIR)/config.mk \
+	WORK_HOME=$(BUILD) RESULTS_DIR=$(CR_RESULTS) $(RS_DIRS) \
+	$(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES)
+RS_FINAL := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(KIT_DIR)/config.mk \
+	WORK_HOME=$(BUILD) RESULTS_DIR=$(RS_RESULTS) $(RS_DIRS) \
+	$(if $(DONT_USE_CELLS),DONT_USE_CELLS='$(DONT_USE_CELLS)') NUM_CORES=$(NUM_CORES)
+RS_INPUTS = $(CR_RESULTS)/6_final.odb $(CR_RESULTS)/6_1_fill.sdc \
+	$(addprefix $(CR_RESULTS)/,$(sort $(filter %.spef,$(CR_SPEF_FILES)))) $(RS_SYNTH) \
+	eco/core_reset/eco.tcl eco/core_reset/$(KIT).tcl $(KIT_DIR)/config.mk $(LIB_TCL) $(wildcard $(KIT_DIR)/final*.tcl)
+
+core-reset-eco: code-range-eco core-reset-synth
+	@hash=$$( (sha256sum $(RS_INPUTS); echo "$(ORFS_SETTINGS)") | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(RS_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(RS)/eco.hash 2>/dev/null)" ]; then \
+		echo "$(LEVEL) core-reset eco: up to date"; \
+	else \
+		rm -f $(RS)/eco.hash && mkdir -p $(RS_RESULTS) && \
+		RS_RESULTS_DIR=$(RS_RESULTS) RS_REPORTS_DIR=$(RS)/reports RS_SYNTH=$(RS_SYNTH) \
+			$(RS_EDIT) run RUN_SCRIPT=eco/core_reset/$(KIT).tcl RUN_LOG_NAME_STEM=11_core_reset && \
+		$(RS_FINAL) VT_RECOVERY=done do-6_report do-gds && \
+		echo $$hash >$(RS)/eco.hash; \
+	fi
+
+# the own checks on the ECO's database; the new request registers and the
+# view's first stage have an asynchronous clear and stand outside the chains
+RS_ASYNC_FLOPS := u_pclk_core_view/first_stage* u_apb/commit_req* u_apb/read_req*
+
+core-reset-checks: core-reset-eco
+	@failed=0; mkdir -p build/power; \
+	scripts/check_reset.sh $(RS_LEVEL) $(CORE_RESET)/rtl $(RS_DB) || failed=1; \
+	ASYNC_FLOPS='$(RS_ASYNC_FLOPS)' scripts/check_scan_shift.sh $(RS_LEVEL) $(RS_DB) || failed=1; \
+	scripts/check_idle_power.sh $(RS_LEVEL) $(RS_DB) || failed=1; \
+	if [ $(KIT) = asap7 ]; then scripts/check_vt_mix.sh $(RS_DB) || failed=1; fi; \
+	scripts/power_corners.sh $(RS_LEVEL) $(RS_DB) >build/power/$(RS_LEVEL).txt || failed=1; \
+	cat build/power/$(RS_LEVEL).txt; \
+	exit $$failed
+
+core-reset-signoff-level: core-reset-eco
+	@failed=0; \
+	signoff run signoff/$(RS_LEVEL).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(RS_LEVEL) || failed=1; \
+	$(MAKE) --no-print-directory core-reset-checks LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) || failed=1; \
+	exit $$failed
+
+# extracted slack per mode and corner on the start and on the ECO's result
+RS_TIMING := $(RS)/timing
+core-reset-timing:
+	@mkdir -p $(RS_TIMING)
+	@for file in $(CR_DB) $(RS_DB); do \
+		test -s $$file || { echo "core-reset timing: $$file missing"; exit 1; }; done
+	@for stage in start result; do \
+		folder=$(CR_RESULTS); [ $$stage = result ] && folder=$(RS_RESULTS); \
+		spef=$$(set -- $(CR_SPEF_FILES); echo "$$1 $$folder/$$2 $$3 $$folder/$$4"); \
+		for mode in func shift; do \
+			sdc=constraints/$(LEVEL)_$$mode.sdc; [ $$mode = shift ] && sdc=eco/core_reset/$(LEVEL)_shift.sdc; \
+			SP_DB=$$folder/6_final.odb SP_MODE=$$mode SP_SDC=$$sdc SP_SPEF="$$spef" SP_OUT=$(RS_TIMING)/$${stage}_$$mode.txt \
+				$(RS_FINAL) run RUN_SCRIPT=eco/spares/timing.tcl RUN_LOG_NAME_STEM=11_timing_$${stage}_$$mode \
+				>/dev/null || { echo "core-reset timing: $$stage $$mode failed, see $(RS)/logs"; exit 1; }; \
+		done; \
+	done
+	python3 eco/spares/timing_compare.py $(RS_TIMING) $(SP_TIME_UNIT)
+
+# the ECO's cells highlighted on the layout, for the run record
+core-reset-picture:
+	@test -s $(RS_DB) && test -s $(RS)/reports/core_reset_cells.txt || \
+		{ echo "core-reset picture: run make core-reset-eco first"; exit 1; }
+	PICTURE_DB=$(RS_DB) PICTURE_CELLS=$(RS)/reports/core_reset_cells.txt \
+		PICTURE_PNG=runs/$(RS_LEVEL).png openroad -no_splash -exit eco/code_range/picture.tcl
+
+# the spare-cell ECO, set aside before a release: clusters of spare cells
+# with tied inputs, an ECO on the release 1.2 databases (eco/spares)
 SP := $(BUILD)/spares
 SP_RESULTS := $(SP)/results
 SP_LEVEL := $(LEVEL)_spares
@@ -445,6 +567,8 @@ SP_TIME_UNIT := ns
 SP_KINDS := nand2,nor2,inv,buf,aoi21,oai21,aoi22,xor2,mux2,flop,gate
 endif
 
+.PHONY: core-reset-copy core-reset-synth core-reset-function core-reset-eco core-reset-checks \
+	core-reset-signoff-level core-reset-timing core-reset-picture
 .PHONY: spares-map spares-eco spares-checks spares-signoff-level spares-function spares-timing spares-picture
 
 spares-eco: code-range-eco

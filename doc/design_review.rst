@@ -113,8 +113,8 @@ specification settles each of them.
    * - R4
      - A compute reset shorter than a pclk period during a commit is missed by the APB side, so the request stays high and is taken after the reset, or is lost, depending on pulse length.
      - medium
-     - ``rst_n`` is seen in the APB domain through a synchroniser with asynchronous assertion, which cancels the request; the compute side acts on a request only after seeing it low.
-     - ``test=core_reset`` (3-cycle ``rst_n`` pulse between pclk edges during a commit)
+     - ``rst_n`` clears both requests to the compute domain at once through a pclk synchroniser with asynchronous assertion, and holds them low until it releases, so no request rises after a pulse that the APB view has not yet caught. The APB decisions take the reset from a second synchroniser whose output changes only at pclk edges. The compute side acts on a request only after seeing it low.
+     - ``test=core_reset`` (3-cycle ``rst_n`` pulse between pclk edges during a commit); ``test=core_reset_pulse`` (a pulse inside a commit's access phase and before a read's request rises); ``test=core_reset_view`` (a reset in the pclk cycle after ``CORE_RESET`` clears)
    * - R5
      - An APB reset during a commit reset the staging registers while the compute domain copied them, so a mixed set could be taken.
      - medium
@@ -176,6 +176,45 @@ released databases.
      - high
      - The detector reads signals a stage earlier: the code flop outputs, the move flags, the ``STEP`` flops and the compute reset. It gives -64 for the result when the code lies in -64 to -57 and the step down reaches -64. On ASAP7, where a register's bit-0 slack is under 45 ps, the last gate of bit 0 is rebuilt with the detector as one more input (NOR2 as OAI21, OA21 as AO221, AND2 as AO21), so no level is added. The removed gates are listed under ``[frozen]`` ``except`` with that reason. The rest, and every register on IHP, get an OR2 in series.
      - ``eco/code_range/c7_timing.tcl`` on the released and the edited databases (ECO record); ``equiv`` and slack of the ASAP7 ECO configuration
+
+Review of the release 1.3 compute-reset change
+----------------------------------------------
+
+The change to the APB domain's view of ``rst_n`` and to the requests (an ECO
+on the signed-off databases of release 1.2) was worked through the
+specification, the release 1.2 netlists and the sign-off command's crossing
+rules before the patch was written. Each row gives a way of mending the two
+faults that fails, and the fix that was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Raising the request one pclk edge after the completing edge, once the view has had an edge to catch a pulse, only moves the window. A pulse that starts after the completing edge and ends more than two clk edges before the next one still lets the request rise after the compute domain has left reset, and the compute domain takes it.
+     - high
+     - A copy of each request register clears asynchronously from the pclk synchroniser of ``rst_n`` and drives the crossing. It stays low from the fall of ``rst_n`` until the synchroniser releases.
+     - ``test=core_reset_pulse`` at both levels' clocks
+   * - C2
+     - Letting the decisions read the asynchronously cleared request makes ``COMMIT_BUSY`` fall between pclk edges. A ``COMMIT`` write that waits behind a commit in flight then completes without error at the edge at which ``CORE_RESET`` is set, against the interface rule, and the access state can go metastable.
+     - high
+     - The decisions keep the synchronous registers (``commit_pending``, ``read_pending``), and only the copies that cross clear asynchronously.
+     - ``test=core_reset``, ``test=core_reset_view``; ``equiv`` of both configurations
+   * - C3
+     - A view register fed from the existing synchroniser's first stage gives that stage a second load, and a view register fed from its output releases one pclk edge late. The first fails ``crossings`` (a chain's stages may feed only the next flop), and the second moves the edge at which ``CORE_RESET`` clears, which ``test=core_reset`` checks at the last edge of ``CORE_RESET`` and the first edge after it.
+     - medium
+     - The view has a synchroniser of its own (``reset_view_sync``), whose second stage has no clear. It asserts at the first pclk edge after ``rst_n`` falls and releases at the second edge after it rises, as before.
+     - ``crossings`` of both configurations; ``test=core_reset``
+   * - C4
+     - ASAP7 has no scan flop with an asynchronous clear, and on IHP a flop added to a chain in an ECO would change the chain's length and its order at the ports. The scan check fails on any unscanned flop.
+     - low
+     - The two request copies and the view's first stage stand outside the chains on both kits, and the scan check names them (``ASYNC_FLOPS``). The registers that the decisions read stay in their chains.
+     - ``scripts/check_scan_shift.sh`` on both ECO databases
 
 Review of the release 1.3 spare-cell plan
 -----------------------------------------

@@ -130,9 +130,12 @@ Outline
 -------
 
 Each level is one flat block without macros. The die is a 1.5:1 rectangle
-(width over height). Its core is the synthesized cell area at the starting
-utilization, 54% on ASAP7 and 52% on IHP, and sits 2 um (ASAP7) or 20 um (IHP)
-inside the die edge. The IHP margin holds the power ring. The specification
+(width over height). Its core is the synthesized cell area at 54% on ASAP7 and
+52% on IHP, and sits 2 um (ASAP7) or 20 um (IHP) inside the die edge. Scan
+replacement follows the floorplan (and on IHP the reset ties), so the placed
+design starts at 57.9% on ASAP7 and 65.0% on IHP, above the specification's
+starting utilization of 54% and 52%. That miss is listed in
+``signoff/pending``. The IHP margin holds the power ring. The specification
 limits the die as follows.
 
 ================ =============== ==============
@@ -259,9 +262,11 @@ Reset       Domain Synchroniser
 ``presetn`` pclk   asserts at once and releases two pclk edges after ``presetn`` rises
 =========== ====== =================================================================
 
-Both resets are active low and asynchronous. A second synchroniser on pclk
-gives the APB domain its own view of ``rst_n`` (``STATUS.CORE_RESET``), which
-also asserts at once and releases two pclk edges after ``rst_n`` rises.
+Both resets are active low and asynchronous. Two more synchronisers on pclk
+take ``rst_n`` into the APB domain. One clears the requests to the compute
+domain at once. The other gives the APB domain its view of ``rst_n``
+(``STATUS.CORE_RESET``), which changes only at pclk edges, from the first edge
+after ``rst_n`` falls to the second edge after it rises.
 Control flops reset synchronously from the synchroniser outputs, so each clock
 must run while its reset is asserted and for two edges after the release.
 Datapath flops have no reset.
@@ -312,10 +317,13 @@ the synchronisers are left out of the chains.
 
 In the shift mode ``scan_en`` is 1, which opens every clock gate and selects
 the scan inputs, and both clocks run at 10 ns (ASAP7) or 40 ns (IHP). Every
-port then has half the shift period on each side. A capture cycle has
-``scan_en`` at 0 and is covered by the timing of the functional mode. The
-shift mode is timed flat from the netlist, the SPEF and
-``tap_adapt_shift.sdc`` (see `Views`_).
+port then has half the shift period on each side. The shift mode's
+constraints leave ``scan_en`` free, so that its fall ahead of the capture
+edge is timed: it must reach every scan multiplexer and clock-gate test pin
+within one shift period, to the pclk registers too. A capture cycle with
+``scan_en`` at 0 is covered by the timing of the functional mode. The shift
+mode is timed flat from the netlist, the SPEF and ``tap_adapt_shift.sdc``
+(see `Views`_).
 
 ``make check-scan LEVEL=...`` (``scripts/check_scan_shift.sh``) traces every
 chain in the routed database, prints its length and its count of inversions,

@@ -130,8 +130,9 @@ high, request low, acknowledge low. The write itself completes at once.
   commit judged at the edge at which ``CORE_RESET`` is set completes without
   error, and the reset cancels its request. Like any compute reset, that
   leaves ``CONFIG_VALID`` clear until the next commit.
-* A compute reset that cuts a commit handshake cancels it: the APB domain
-  drops the request and ``COMMIT_BUSY`` at once. After the reset the compute
+* A compute reset that cuts a commit handshake cancels it: the request drops
+  as soon as ``rst_n`` falls, and ``COMMIT_BUSY`` reads 0 from the edge at
+  which ``CORE_RESET`` is set. After the reset the compute
   domain acts on a request only once it has seen the request low through its
   synchroniser, so a cancelled request is never taken late. Whether the copy
   happened before the reset does not matter, because the reset clears

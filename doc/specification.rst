@@ -253,13 +253,19 @@ A compute reset (``rst_n``) alone:
   APB domain first sees the reset completes normally (interface document,
   Gradient and code reads).
 
-The APB domain sees a compute reset through a second synchroniser of
-``rst_n``, clocked by ``pclk``. It asserts at once, so a pulse shorter than a
-``pclk`` period is still seen, and releases two ``pclk`` edges after
-``rst_n`` rises. Its output is registered once before any decision uses it,
-so that every flop of the APB domain acts on the same edge: the APB domain
-sees the compute reset (``STATUS.CORE_RESET``) from the first ``pclk`` edge
-after ``rst_n`` falls until the synchroniser releases.
+The APB domain sees a compute reset through two synchronisers of ``rst_n``,
+clocked by ``pclk``. The first stage of each clears at once, so a pulse
+shorter than a ``pclk`` period is still seen, and each releases two ``pclk``
+edges after ``rst_n`` rises. The view synchroniser has no clear on its second
+stage, so its output changes only at ``pclk`` edges, and every decision of
+the APB domain uses it. The APB domain therefore sees the compute reset
+(``STATUS.CORE_RESET``) from the first ``pclk`` edge after ``rst_n`` falls
+until the second ``pclk`` edge after ``rst_n`` rises, and every flop of the
+domain acts on the same edge. The other synchroniser clears the commit and
+read requests to the compute domain as soon as ``rst_n`` falls and holds them
+low until it releases. A request that the APB domain raises at an edge before
+its view has caught a short pulse therefore never reaches a compute domain
+that has already left that reset.
 
 An APB reset (``presetn``) alone returns the registers to their reset values
 (``FREEZE`` set) and drops both requests in its first ``pclk`` cycle. The

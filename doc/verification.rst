@@ -35,7 +35,9 @@ core_reset          compute reset alone mid-window, reads in the first cycles af
                     during a commit and a read, held pair across a reset, a reset seen
                     first in the last cycle of a gradient read and of a code read and
                     at the edge that raises their ``pready``, reads and a commit judged
-                    at the last edge of ``CORE_RESET`` and the first edge after it
+                    at the last edge of ``CORE_RESET`` and the first edge after it;
+                    then ``core_reset_pulse`` and ``core_reset_view`` below, each from
+                    power-up
 apb_reset           APB reset alone during traffic, a commit and a held pair; access in  R5, interface
                     the first pclk cycle after it; an APB reset in every cycle of a
                     gradient read, each followed by a compute-domain read in the first
@@ -60,6 +62,27 @@ Each reset is tested alone, with both streams running, in its own run.
 gradient read judged at the last pclk edge at which ``STATUS.CORE_RESET`` is
 set ends with ``pslverr``. A gradient read and a commit judged at the first
 edge after it complete normally, the read with 0 and the commit taken.
+The same run then makes two more cases, each from power-up, which can also
+be run alone as ``test=core_reset_pulse`` and ``test=core_reset_view``; the
+bench keeps twelve runs, the sign-off command's limit. In
+``core_reset_pulse`` a short ``rst_n`` pulse falls inside the access phase of
+a commit, after the edge that judged it, and the compute domain leaves reset
+before the edge that would raise the request. With ``FREEZE`` set ``STATUS``
+must then read 0x00000002, and with ``FREEZE`` clear no window may start and
+the tap codes stay 0. The same pulse inside a gradient and a code read must
+end them with ``pslverr`` and data 0. In ``core_reset_view`` ``rst_n`` falls
+again 0.3 pclk periods after the edge at which ``CORE_RESET`` clears. A
+commit judged at the next edge must complete without error and not be
+taken, a ``STATUS`` read judged there must show ``CORE_RESET`` 0 and the next
+one 1, and gradient and code reads judged there must wait and then end with
+``pslverr``. Both cases fail on the release 1.2 RTL at both levels' clocks
+(``STATUS.CONFIG_VALID 1, expected 0`` and ``commit completed with
+pslverr``). The read cases of ``core_reset_pulse`` pass on it too, since every
+gradient read after a compute reset returns 0, so whether the compute domain
+acted on the cut request cannot be seen at the ports. The model takes
+``COMMIT_BUSY`` as unknown for two pclk periods after a reset cuts a commit,
+so no run checks that it reads 0 from the edge at which ``CORE_RESET`` is
+set.
 ``test=apb_reset`` pulses ``presetn`` alone during traffic, a commit and
 reads. After every APB reset the next access starts its setup phase in the
 first pclk cycle after the APB domain leaves reset. After the resets in the

@@ -76,11 +76,16 @@ if [ "$(wc -l <"$work/chains.txt")" -ne 8 ]; then
 fi
 
 # flops outside the chains: the synchronisers' first stages, the reset
-# synchronisers (asynchronous clear, no scan twin) and the spare flops named
-# in SPARE_FLOPS; any other is an unscanned flop
+# synchronisers (asynchronous clear, no scan twin), the flops of an ECO with
+# an asynchronous clear named in ASYNC_FLOPS and the spare flops named in
+# SPARE_FLOPS; any other is an unscanned flop
 expected=('*_sync/first_stage*' 'u_clk_reset/*' 'u_pclk_reset/*' 'u_pclk_core_reset/*')
+set -f
+async_flops=(${ASYNC_FLOPS:-})
+set +f
 spare_flops=${SPARE_FLOPS:-}
 plain=0
+asyncs=0
 spares=0
 unexpected=()
 while read -r name master; do
@@ -89,6 +94,16 @@ while read -r name master; do
         continue
     fi
     known=0
+    for pattern in "${async_flops[@]}"; do
+        if [[ $name == $pattern ]]; then
+            known=1
+            break
+        fi
+    done
+    if [ $known = 1 ]; then
+        asyncs=$((asyncs + 1))
+        continue
+    fi
     for pattern in "${expected[@]}"; do
         if [[ $name == $pattern ]]; then
             known=1
@@ -101,10 +116,17 @@ while read -r name master; do
         unexpected+=("$name ($master)")
     fi
 done <"$work/outside.txt"
+counts="$plain synchroniser and reset flops, $spares spare flops${spare_flops:+ ($spare_flops)}"
+if [ ${#async_flops[@]} -gt 0 ]; then
+    counts="$counts, $asyncs asynchronous ECO flops (${async_flops[*]})"
+    if [ $asyncs -ne ${#async_flops[@]} ]; then
+        unexpected+=("none for some of ${async_flops[*]}")
+    fi
+fi
 if [ ${#unexpected[@]} -eq 0 ]; then
-    item PASS "flops outside the chains: $plain synchroniser and reset flops, $spares spare flops${spare_flops:+ ($spare_flops)}"
+    item PASS "flops outside the chains: $counts"
 else
-    item FAIL "flops outside the chains: ${#unexpected[@]} unscanned, such as ${unexpected[0]}; $plain synchroniser and reset flops, $spares spare flops${spare_flops:+ ($spare_flops)}"
+    item FAIL "flops outside the chains: ${#unexpected[@]} unscanned or missing, such as ${unexpected[0]}; $counts"
 fi
 
 # the netlist in Verilator, from a random state

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs the landing checks: the sign-off command's function checks on both
-# levels and on the code-range and spare-cell ECO configurations, the spare
+# levels and on the code-range and compute-reset ECO configurations, the spare
 # distance check on its test cases, both levels through
 # placement, the early sign-off run on each
 # placed database, and the project's own floorplan and lane-count checks.
@@ -41,14 +41,16 @@ make code-range-function LEVEL=tap_adapt_asap7 NUM_CORES=4 >"$logs/function_asap
 record function_asap7_code_range $?
 make code-range-function LEVEL=tap_adapt_sg13g2 NUM_CORES=4 >"$logs/function_sg13g2_code_range.log" 2>&1
 record function_sg13g2_code_range $?
-# release 1.3: the spare-cell configurations, on release 1.2's design, side
-# by side
-make spares-function LEVEL=tap_adapt_asap7 NUM_CORES=4 >"$logs/function_asap7_spares.log" 2>&1 &
-spares_asap7=$!
-make spares-function LEVEL=tap_adapt_sg13g2 NUM_CORES=4 >"$logs/function_sg13g2_spares.log" 2>&1
-record function_sg13g2_spares $?
-wait $spares_asap7
-record function_asap7_spares $?
+# release 1.3: the compute-reset ECO's patched RTL, model and bench, side by
+# side
+make core-reset-copy >"$logs/core_reset_copy.log" 2>&1
+record core_reset_copy $?
+make core-reset-function LEVEL=tap_adapt_asap7 NUM_CORES=4 >"$logs/function_asap7_core_reset.log" 2>&1 &
+core_reset_asap7=$!
+make core-reset-function LEVEL=tap_adapt_sg13g2 NUM_CORES=4 >"$logs/function_sg13g2_core_reset.log" 2>&1
+record function_sg13g2_core_reset $?
+wait $core_reset_asap7
+record function_asap7_core_reset $?
 
 # the spare distance check on a layout that meets its bound and on one that
 # does not

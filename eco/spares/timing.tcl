@@ -6,7 +6,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SP_DB)
 set ::clock_tree_built 1
 set mode $::env(SP_MODE)
-read_sdc constraints/$::env(LEVEL)_$mode.sdc
+if {[info exists ::env(SP_SDC)] && $::env(SP_SDC) ne ""} {
+    read_sdc $::env(SP_SDC)
+} else {
+    read_sdc constraints/$::env(LEVEL)_$mode.sdc
+}
 source $::env(LAYER_PARASITICS_FILE)
 foreach {corner file} $::env(SP_SPEF) {
     read_spef -corner $corner $file
