@@ -62,9 +62,29 @@ reason = "asynchronous resets, each into its reset synchronisers: presetn into t
 [frozen]
 start = "build/tap_adapt_sg13g2/code_range/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = ""
+except = ["u_apb.commit_req$*", "u_apb.read_req$*", "u_apb.commit_pending$*", "u_apb.read_pending$*",
+          "u_apb.core_reset_delayed$*", "u_pclk_core_view.*"]
+reason = "eco/core_reset/eco.tcl renames the old request and view registers in place to the resynthesized names (commit_pending, read_pending, u_pclk_core_view.reset_seen), which the check counts as a removed and an added cell, and adds on the pclk tree the view's first stage and the two request registers with an asynchronous clear (runs/core_reset.rst)"
 
+# the figures of the first ECO run on the release 1.2 database: 4 new cells
+# and 3 renamed ones, which the check counts as removed and added, and 65
+# nets whose shapes differ, 15 of them with new or changed pins
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "cells_added"
+max = 7
+
+[[goal]]
+figure = "nets_rerouted"
+max = 65

@@ -162,7 +162,7 @@ proc tie {value near} {
     if {![dict exists $::ties $value]} {
         lassign [dict get $::rs_tie $value] master pin
         set inst [new_cell $master eco_core_reset_tie_$value $near]
-        set net [new_net eco_core_reset_tie_$value]
+        set net [new_net eco_core_reset_$value]
         connect $inst $pin $net
         dict set ::ties $value $net
     }

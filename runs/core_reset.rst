@@ -1,0 +1,109 @@
+Compute-reset view and request clear (release 1.3)
+==================================================
+
+Release 1.3 mends two faults of release 1.2 in the APB domain's handling of
+``rst_n`` and is an ECO on each level's release 1.2 database
+(``build/LEVEL/code_range/results``), made by ``make core-reset-eco`` with
+``eco/core_reset/eco.tcl`` and the kit's settings in ``eco/core_reset/``.
+The RTL, model and bench changes are patches in ``eco/core_reset/`` that
+``make core-reset-copy`` applies after release 1.2's to a copy in
+``build/core_reset``. The spare-cell ECO (``runs/spares.rst``) is set aside
+and is not part of this release.
+
+Faults
+------
+
+A commit judged at pclk edge J with a short ``rst_n`` pulse in its access
+phase (ASAP7 clocks: J at 252.0 ns, ``rst_n`` low from 253.7 to 254.6 ns)
+completed at J+1 without ``pslverr``, which is right, but its request rose
+at J+1. The APB view of the reset (``core_reset_delayed && !core_reset_n_sync``)
+had sampled the synchroniser only at that edge, so it could not stop the
+request, and dropped it one pclk later. The compute domain had left its own
+reset two clk edges after ``rst_n`` rose, saw the request low, re-armed, and
+took the request's one-pclk-period high level. ``STATUS`` then read
+0x00000003 where 0x00000002 is right, and with ``FREEZE`` clear windows
+started. A read request could rise in the same way.
+
+In the pclk cycle after the synchroniser released, ``core_reset_delayed``
+was still 1, so a new fall of ``rst_n`` raised the view at once through the
+synchroniser's asynchronous clear. It reached ``access_error``, the
+``STATUS`` read data and the resets of the request and holding registers
+between pclk edges. A ``COMMIT`` judged at the next edge completed with
+``pslverr`` and no wait state, where it must complete without error and be
+cancelled.
+
+Change
+------
+
+``reset_view_sync`` is a second pclk synchroniser of ``rst_n`` whose first
+stage clears at once and whose second stage has no clear. Its output changes
+only at pclk edges, asserts at the first edge after ``rst_n`` falls and
+releases at the second edge after it rises, as the old view did, and every
+decision of the APB domain uses it. The registers that the decisions read
+keep their logic (``commit_pending``, ``read_pending``), and a copy of each
+(``commit_req``, ``read_req``), cleared asynchronously by the existing pclk
+synchroniser, drives the crossing. The copy stays low from the fall of
+``rst_n`` until that synchroniser releases, so no request rises after a
+pulse that the view has not yet caught. The failing alternatives are in
+``doc/design_review.rst`` (C1 to C4).
+
+The ECO makes the change by hand on the routed database, the old cells and
+nets held:
+
+- the view's first stage is a copy of ``u_pclk_core_reset``'s first stage,
+  beside it, on the same nets,
+- the old view register becomes the view's second stage (renamed to the
+  resynthesized name ``u_pclk_core_view/reset_seen$_DFF_P_``), its D taken
+  from the new first stage (ASAP7, whose flops drive only QN, directly, and
+  IHP through the inverter that fed it before),
+- the gate inputs that read ``core_reset_n_sync`` (ASAP7) or its inverse
+  (IHP) in the old view's term are tied to the value at which that term
+  gives the new view (a TIELO on ASAP7's NOR2 and OR2, a TIEHI on IHP's
+  NAND2), so those gates now act as an inverter or buffer of the view,
+- the old request registers are renamed to ``commit_pending`` and
+  ``read_pending``, and a new flop with an asynchronous clear (ASAP7
+  ``DFFASRHQNx1``, IHP ``sg13g2_dfrbpq_1``) on each one's D and clock net
+  drives its synchroniser. On ASAP7 a copy of the inverter between register
+  and synchroniser goes with it, since the old inverter's output also feeds
+  the decisions.
+
+Names come from the resynthesized copy (``files.synth``), so ``equiv``
+compares registers of the same name.
+
+Tests
+-----
+
+``test=core_reset`` now also runs ``core_reset_pulse`` and
+``core_reset_view`` (``doc/verification.rst``), since the bench keeps twelve
+runs. Each case also runs alone. With the patched bench and model on the
+release 1.2 RTL (``build/code_range/rtl``), ``signoff run ... --only
+design,bench``:
+
+=========================== ========================================================================
+Run                         First failure on the release 1.2 RTL
+=========================== ========================================================================
+ASAP7 ``core_reset``        ``read 0x008 at 17807.673 ns: STATUS.CONFIG_VALID 1, expected 0``
+ASAP7 ``core_reset_pulse``  ``read 0x008 at 442.673 ns: STATUS.CONFIG_VALID 1, expected 0``
+ASAP7 ``core_reset_view``   ``write 0x00c at 942.673 ns: commit completed with pslverr``
+IHP ``core_reset``          ``read 0x008 at 159410.173 ns: STATUS.CONFIG_VALID 1, expected 0``
+IHP ``core_reset_pulse``    ``read 0x008 at 1770.173 ns: STATUS.CONFIG_VALID 1, expected 0``
+IHP ``core_reset_view``     ``write 0x00c at 4990.173 ns: commit completed with pslverr``
+=========================== ========================================================================
+
+On the patched RTL both levels' configurations pass ``design`` (14 of 14)
+and ``bench`` (16 of 16). The first IHP run stopped on the bench's watchdog
+(``core_reset still running at 180720.0 ns``), 30,000 clk cycles, since the
+run now holds three cases; its watchdog is 60,000 cycles. ``make
+core-reset-function`` passed lock, design, bench, coverage and mutants on
+both levels.
+
+The read cases of ``core_reset_pulse`` pass on the release 1.2 RTL too,
+because a gradient read after a compute reset returns 0 whether or not the
+compute domain acted on the request, so they only guard the outcome at the
+ports.
+The mutant samples of both levels caught 29 of 30 (one proved equivalent)
+and 19 of 20 control mutants, with coverage at 100% of 391 lines and 176
+branches. The survivors are the two of earlier releases
+(``doc/verification.rst``): the APB domain-reset guard of ``read_start``
+inverted (``tap_adapt_apb.sv`` line 249 in the patched copy) and the dither
+load's condition in ``tap_adapt_update``.
