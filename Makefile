@@ -158,18 +158,16 @@ integration-figures:
 
 # hand-off views of the routed level, each corner and mode in an openroad
 # session of its own (scripts/views.tcl says why): of release 1.3, the
-# compute-reset ECO's database with its shift-mode constraints, by default;
+# compute-reset ECO's database, by default;
 # with VIEWS_OF=1.2 of the code-range ECO's, with VIEWS_OF=1.1 of the
 # released ECO stage's, and with VIEWS_OF=spares of the spare-cell ECO's,
 # with its spare list
 VIEWS_OF ?= 1.3
-VIEW_SDCS :=
 ifeq ($(VIEWS_OF),1.3)
 VIEWS := $(BUILD)/views
 VIEWS_DB = $(RS_RESULTS)
 VIEWS_RUN = $(RS_FINAL) run RUN_SCRIPT
 VIEWS_FROM := core-reset-eco
-VIEW_SDCS := VIEW_SDC_shift=eco/core_reset/$(LEVEL)_shift.sdc
 else ifeq ($(VIEWS_OF),spares)
 VIEWS := $(BUILD)/views-spares
 VIEWS_DB = $(SP_RESULTS)
@@ -194,7 +192,7 @@ views: $(VIEWS_FROM)
 		VIEW_CORNER=$$corner VIEW_MODE=func VIEW_DIR=$(abspath $(VIEWS)) \
 			$(VIEWS_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_func_$$corner || exit 1; \
 	done
-	VIEW_CORNER=typ VIEW_MODE=shift VIEW_DIR=$(abspath $(VIEWS)) $(VIEW_SDCS) \
+	VIEW_CORNER=typ VIEW_MODE=shift VIEW_DIR=$(abspath $(VIEWS)) \
 		$(VIEWS_RUN)=scripts/views.tcl RUN_LOG_NAME_STEM=8_views_shift_typ
 	cp $(VIEWS_DB)/6_final.gds $(VIEWS)/tap_adapt.gds
 	cp $(VIEWS_DB)/6_final.spef $(VIEWS)/tap_adapt.spef
@@ -513,7 +511,10 @@ core-reset-signoff-level: core-reset-eco
 	$(MAKE) --no-print-directory core-reset-checks LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) || failed=1; \
 	exit $$failed
 
-# extracted slack per mode and corner on the start and on the ECO's result
+# extracted slack per mode and corner on the start and on the ECO's result,
+# and the turn-around of scan_en on the result, with scan_en free in the
+# shift mode (eco/core_reset/LEVEL_scan_enable.sdc), which sign-off does not
+# time
 RS_TIMING := $(RS)/timing
 core-reset-timing:
 	@mkdir -p $(RS_TIMING)
@@ -523,13 +524,20 @@ core-reset-timing:
 		folder=$(CR_RESULTS); [ $$stage = result ] && folder=$(RS_RESULTS); \
 		spef=$$(set -- $(CR_SPEF_FILES); echo "$$1 $$folder/$$2 $$3 $$folder/$$4"); \
 		for mode in func shift; do \
-			sdc=constraints/$(LEVEL)_$$mode.sdc; [ $$mode = shift ] && sdc=eco/core_reset/$(LEVEL)_shift.sdc; \
-			SP_DB=$$folder/6_final.odb SP_MODE=$$mode SP_SDC=$$sdc SP_SPEF="$$spef" SP_OUT=$(RS_TIMING)/$${stage}_$$mode.txt \
+			SP_DB=$$folder/6_final.odb SP_MODE=$$mode SP_SPEF="$$spef" SP_OUT=$(RS_TIMING)/$${stage}_$$mode.txt \
 				$(RS_FINAL) run RUN_SCRIPT=eco/spares/timing.tcl RUN_LOG_NAME_STEM=11_timing_$${stage}_$$mode \
 				>/dev/null || { echo "core-reset timing: $$stage $$mode failed, see $(RS)/logs"; exit 1; }; \
 		done; \
 	done
 	python3 eco/spares/timing_compare.py $(RS_TIMING) $(SP_TIME_UNIT)
+	@spef=$$(set -- $(CR_SPEF_FILES); echo "$$1 $(RS_RESULTS)/$$2 $$3 $(RS_RESULTS)/$$4"); \
+	SP_DB=$(RS_DB) SP_MODE=shift SP_SDC=eco/core_reset/$(LEVEL)_scan_enable.sdc SP_SPEF="$$spef" \
+		SP_OUT=$(RS_TIMING)/result_scan_enable.txt \
+		$(RS_FINAL) run RUN_SCRIPT=eco/spares/timing.tcl RUN_LOG_NAME_STEM=11_timing_scan_enable \
+		>/dev/null || { echo "core-reset timing: scan_en turn-around failed, see $(RS)/logs"; exit 1; }
+	@echo "== scan_en turn-around: worst setup slack at the scan-enable pins ($(SP_TIME_UNIT))"; \
+	grep -E '/(SE|SCE)$$' $(RS_TIMING)/result_scan_enable.txt | awk '$$3 == "max"' | sort -k4 -g | head -n 3 | \
+		grep . || { echo "core-reset timing: no scan-enable pin timed"; exit 1; }
 
 # the ECO's cells highlighted on the layout, for the run record
 core-reset-picture:

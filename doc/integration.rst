@@ -317,13 +317,15 @@ the synchronisers are left out of the chains.
 
 In the shift mode ``scan_en`` is 1, which opens every clock gate and selects
 the scan inputs, and both clocks run at 10 ns (ASAP7) or 40 ns (IHP). Every
-port then has half the shift period on each side. The shift mode's
-constraints leave ``scan_en`` free, so that its fall ahead of the capture
-edge is timed: it must reach every scan multiplexer and clock-gate test pin
-within one shift period, to the pclk registers too. A capture cycle with
-``scan_en`` at 0 is covered by the timing of the functional mode. The shift
-mode is timed flat from the netlist, the SPEF and ``tap_adapt_shift.sdc``
-(see `Views`_).
+port then has half the shift period on each side. A capture cycle with
+``scan_en`` at 0 is covered by the timing of the functional mode. The fall of
+``scan_en`` ahead of the capture edge, which must reach every scan
+multiplexer and clock-gate test pin within one shift period, is not timed in
+sign-off, because both sign-off modes hold ``scan_en`` by case analysis.
+Timed with ``scan_en`` free in the shift mode (``make core-reset-timing``),
+the worst scan-enable pin of release 1.3 has the setup slack given in the
+README. The shift mode is timed flat from the netlist, the SPEF and
+``tap_adapt_shift.sdc`` (see `Views`_).
 
 ``make check-scan LEVEL=...`` (``scripts/check_scan_shift.sh``) traces every
 chain in the routed database, prints its length and its count of inversions,

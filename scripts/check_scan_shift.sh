@@ -30,12 +30,14 @@ finish() {
 }
 
 # kit and shift period of the level; an ECO level has its start level's limits
+base=${level%_code_range}
+base=${base%_core_reset}
 if ! read -r kit period < <(python3 -c '
 import json, sys, tomllib
 kit = json.load(open(sys.argv[1]))["platform"]
 clocks = tomllib.load(open(sys.argv[2], "rb"))["timing"]["clock"]
 print(kit, [clock["period_ns"] for clock in clocks if "shift" in clock.get("modes", [])][0])
-' "designs/$level.json" "signoff/${level%_code_range}.limits.toml"); then
+' "designs/$level.json" "signoff/$base.limits.toml"); then
     item FAIL "$level: kit or shift period not read"
     finish
 fi

@@ -46,9 +46,6 @@ foreach lib $libs {
 # the mode's constraints with the tree built; set_driving_cell is left out,
 # since a timing model counts the driving cell into every arc of its port
 set sdc constraints/$::env(LEVEL)_$mode.sdc
-if {[info exists ::env(VIEW_SDC_$mode)] && $::env(VIEW_SDC_$mode) ne ""} {
-    set sdc $::env(VIEW_SDC_$mode)
-}
 set file [open $sdc]
 set text [read $file]
 close $file

@@ -12,7 +12,7 @@ sdc = ["constraints/tap_adapt_sg13g2_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["eco/core_reset/tap_adapt_sg13g2_shift.sdc"]
+sdc = ["constraints/tap_adapt_sg13g2_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

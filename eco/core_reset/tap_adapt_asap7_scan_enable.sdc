@@ -64,5 +64,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # scan_en turns only between shift and capture. Its paths to the pclk
 # registers get one shift period, as those to the clk registers do, in place
 # of the bound on paths between the clocks. Their hold check stays off, as on
-# every clk to pclk path
+# every clk to pclk path. This bound exceeds the specification's longest
+# set_max_delay, so this file measures the turn-around and is not a sign-off
+# mode
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks pclk]
