@@ -107,3 +107,67 @@ branches. The survivors are the two of earlier releases
 (``doc/verification.rst``): the APB domain-reset guard of ``read_start``
 inverted (``tap_adapt_apb.sv`` line 249 in the patched copy) and the dither
 load's condition in ``tap_adapt_update``.
+
+ECO runs
+--------
+
+The first IHP run stopped in sign-off's netlist reader: the tie cell and its
+net were both named ``eco_core_reset_tie_high`` (``Cannot add cell
+`\eco_core_reset_tie_high' because a signal with the same name was already
+created``). The net is now ``eco_core_reset_high``. The second run's report
+(``build/LEVEL/core_reset/reports/core_reset.txt``):
+
+.. code-block:: text
+
+   view first stage u_pclk_core_view/first_stage$_DFF_PN0_ beside u_pclk_core_reset/first_stage$_DFF_PN0_
+   tied high: u_apb/_1210_/A
+   renamed u_apb/core_reset_delayed$_DFF_P_ to u_pclk_core_view/reset_seen$_DFF_P_
+   renamed u_apb/commit_req$_SDFFE_PP0P_ to u_apb/commit_pending$_DFF_P_
+   u_apb/commit_req$_DFF_PN0_ drives u_commit_handshake/u_req_sync/first_stage$_DFF_P_/D
+   renamed u_apb/read_req$_SDFF_PP0_ to u_apb/read_pending$_DFF_P_
+   u_apb/read_req$_DFF_PN0_ drives u_read_handshake/u_req_sync/first_stage$_DFF_P_/D
+   4 cells added, 0 removed
+   4 new cells after repair, 15 nets routed again (11 had wires)
+
+The detailed router ended with 0 violations and the antenna check with 0.
+``frozen`` counts the three renamed registers as removed and added, so the
+goals are 3 removed and 7 added, with 65 nets whose shapes differ; the names
+are listed under ``[frozen]`` ``except`` with that reason.
+
+On ASAP7 the edits were tried on the placed database (``RS_TRY``), which
+reported the view's first stage, TIELO on ``u_apb/_1990_/B`` and
+``u_apb/_1467_/B``, the removal of ``u_apb/_2795_``, the three renames, and
+each request copy driving its synchroniser through a copy of the inverter
+between them (7 cells added, 1 removed). The ECO on the routed database has
+not been run yet.
+
+Timing
+------
+
+``make core-reset-timing`` on IHP, extracted, start (release 1.2) against
+result, worst endpoint (ns):
+
+====== ====== ====== ======= ========
+Mode   Corner Check  Start   Result
+====== ====== ====== ======= ========
+func   slow   setup  0.1719  0.1718
+func   fast   hold   0.0430  0.0429
+shift  slow   setup  4.7521  4.7520
+shift  fast   hold   0.0430  0.0429
+====== ====== ====== ======= ========
+
+The largest single change is at ``u_apb/reset_delay[2]$_SDFF_PP0_/SCD``, whose
+fast hold slack fell by 42.9 ps and stays above the worst. Six endpoints
+carry new names. With ``scan_en`` free in the shift mode
+(``eco/core_reset/tap_adapt_sg13g2_scan_enable.sdc``) the worst scan-enable
+pin is ``u_history_gate/u_cell/SCE`` at +13.70 ns of setup slack.
+
+A first sign-off run with such an SDC as the shift mode failed twice:
+``sdc`` (``set_max_delay: 40 (at most 6)``) and, with the input launched by
+both clocks and the other clock's launch false instead,
+``constrained`` (``clk to pclk: no bound on the paths to u_apb/_2322_/SCE ...``)
+and ``exceptions`` (the two false paths match no path). The sign-off
+configurations therefore keep the released shift SDC, and the turn-around is
+a miss in ``signoff/pending``. That run also found the resets unlisted in the
+shift mode once ``scan_en`` was free there, which an entry of the shift mode
+would have covered.

@@ -109,6 +109,28 @@ tap_adapt_sg13g2_code_range,sweep_cycles_at_8_lanes,2176
 tap_adapt_sg13g2_code_range,synth_cells,38491
 tap_adapt_sg13g2_code_range,timed_endpoints,18222
 tap_adapt_sg13g2_code_range,wire_length_um,1.91842e+06
+tap_adapt_sg13g2_core_reset,bench_idle_from_ns,27750
+tap_adapt_sg13g2_core_reset,bench_idle_to_ns,42810
+tap_adapt_sg13g2_core_reset,bench_lanes,4
+tap_adapt_sg13g2_core_reset,bench_power_from_ns,27527
+tap_adapt_sg13g2_core_reset,bench_power_to_ns,106176
+tap_adapt_sg13g2_core_reset,bench_sweep_cycles,4352
+tap_adapt_sg13g2_core_reset,bench_update_latency,7
+tap_adapt_sg13g2_core_reset,cell_area_um2,704595
+tap_adapt_sg13g2_core_reset,core_area_um2,957125
+tap_adapt_sg13g2_core_reset,die_area_um2,1.04453e+06
+tap_adapt_sg13g2_core_reset,die_aspect,1.49992
+tap_adapt_sg13g2_core_reset,excepted_endpoints,944
+tap_adapt_sg13g2_core_reset,exceptions,14
+tap_adapt_sg13g2_core_reset,hold_slack_ns,0.04208
+tap_adapt_sg13g2_core_reset,max_delays_ns,6
+tap_adapt_sg13g2_core_reset,period_ns,6.024
+tap_adapt_sg13g2_core_reset,power_mw,59.9339
+tap_adapt_sg13g2_core_reset,setup_slack_ns,0.173023
+tap_adapt_sg13g2_core_reset,sweep_cycles_at_8_lanes,2176
+tap_adapt_sg13g2_core_reset,synth_cells,38440
+tap_adapt_sg13g2_core_reset,timed_endpoints,18232
+tap_adapt_sg13g2_core_reset,wire_length_um,1.91873e+06
 tap_adapt_sg13g2_spares,bench_idle_from_ns,27750
 tap_adapt_sg13g2_spares,bench_idle_to_ns,42810
 tap_adapt_sg13g2_spares,bench_lanes,4

@@ -62,9 +62,14 @@ reason = "asynchronous resets, each into its reset synchronisers: presetn into t
 [frozen]
 start = "build/tap_adapt_asap7/code_range/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = ""
+except = ["u_apb.commit_req$*", "u_apb.read_req$*", "u_apb.commit_pending$*", "u_apb.read_pending$*",
+          "u_apb.core_reset_delayed$*", "u_pclk_core_view.*", "u_apb._2795_"]
+reason = "eco/core_reset/eco.tcl renames the old request and view registers in place to the resynthesized names (commit_pending, read_pending, u_pclk_core_view.reset_seen), which the check counts as a removed and an added cell, adds on the pclk tree the view's first stage and the two request registers with an asynchronous clear, and removes the inverter u_apb._2795_, which drove only the old view register's D (runs/core_reset.rst)"
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
