@@ -69,14 +69,26 @@ passed, 0 failed`` and ``read_views tap_adapt_sg13g2: 17 passed, 0 failed``.
 Release 1.3
 -----------
 
-Release 1.3 adds spare cells to both release 1.2 layouts
-(``runs/spares.rst``). ``signoff run --record`` gave ``SIGNOFF PASS
+Release 1.3 mends the APB domain's view of the compute reset and clears the
+requests with ``rst_n`` (``runs/core_reset.rst``), as an ECO on both release
+1.2 layouts. On this machine the chain of layouts was rebuilt from the
+checkout (``make code-range-eco`` at 8 and 6 threads; the IHP release 1.1 ECO
+database came out as SHA-256 55651c72..., as before). ``signoff run
+--record`` gave ``SIGNOFF PASS tap_adapt_sg13g2_core_reset: 29 passed`` at
+644634c in the working checkout, with the own checks passing, and
+``signoff run --release`` gave ``SIGNOFF PASS tap_adapt_sg13g2_core_reset: 30
+passed`` at 8ceda78. The ASAP7 configuration has not been run, nor
+``make signoff`` from a clean checkout, so the release is not yet made.
+
+Spare cells (set aside)
+-----------------------
+
+The spare-cell ECO (``runs/spares.rst``) was the candidate for release 1.3 at
+39e807d. ``signoff run --record`` gave ``SIGNOFF PASS
 tap_adapt_asap7_spares: 28 passed`` and ``SIGNOFF PASS
-tap_adapt_sg13g2_spares: 29 passed`` in the working checkout, with the own
-checks passing on both databases, and ``signoff run --release`` on the files
-of 39e807d gave 29 and 30 passed. Commit 39e807d is the candidate. The
-six-configuration ``make signoff`` from a clean checkout and ``make views``
-of release 1.3 have not been run, so the release is not yet made.
+tap_adapt_sg13g2_spares: 29 passed`` in that working checkout, and
+``signoff run --release`` on the files of 39e807d gave 29 and 30 passed. It
+was set aside before its clean run and is outside ``make signoff``.
 
 Figures
 -------

@@ -26,7 +26,8 @@ once the candidate for release 1.3, is set aside and is not built on.
 
 Release 1.3 is not signed off yet. `tap_adapt_sg13g2_core_reset` is at
 SIGNOFF PASS (29 passed) from `signoff run --record` at commit 644634c
-in the working checkout, with every own check passing. The ASAP7
+in the working checkout, with every own check passing, and passes
+`signoff run --release` (30 passed) at 8ceda78. The ASAP7
 configuration `tap_adapt_asap7_core_reset` has not been run: its layout chain
 (release 1.1 ECO stage, release 1.2 ECO, then this ECO) was still being
 rebuilt on this machine when these figures were taken.
@@ -34,6 +35,7 @@ rebuilt on this machine when these figures were taken.
 | Target | Limit, ASAP7 / IHP | tap_adapt_asap7_core_reset | tap_adapt_sg13g2_core_reset | Source |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | not run | PASS, 29 passed | `signoff run --record` |
+| Release bars | SIGNOFF PASS | not run | PASS, 30 passed | `signoff run --release` |
 | Setup and hold at 1.000 ns / 6.024 ns, all modes and corners | no violation | not run | +0.1730 ns, +0.0421 ns | sign-off |
 | ECO cells moved, resized, removed, added; nets rerouted | 0, 0, at most 3, at most 7, at most 65 (IHP, first run) | not run | 0, 0, 3, 7, 65 | sign-off frozen, goals |
 | Compute-reset cases (short pulse in an access, reset after a release) | fail on release 1.2, pass on 1.3 | fail, pass | fail, pass | bench (`runs/core_reset.rst`) |
@@ -116,9 +118,8 @@ Closed:
 
 Open:
 - Release 1.3: `tap_adapt_asap7_core_reset` has not been run through its ECO
-  and sign-off, neither configuration has passed `signoff run --release`, and
-  `make signoff` from a clean checkout and `make views` of release 1.3 have
-  not been run.
+  and sign-off or `signoff run --release`, and `make signoff` from a clean
+  checkout and `make views` of release 1.3 have not been run.
 - The scan_en turn-around is not timed in sign-off, and the starting
   utilization is missed (`signoff/pending`, above).
 - OpenROAD's own timer does not annotate the SPEF of the three nets of the
