@@ -171,3 +171,15 @@ configurations therefore keep the released shift SDC, and the turn-around is
 a miss in ``signoff/pending``. That run also found the resets unlisted in the
 shift mode once ``scan_en`` was free there, which an entry of the shift mode
 would have covered.
+
+Own checks
+----------
+
+``make core-reset-checks`` on the IHP result passed the reset check (10 of
+10), the scan check (9 of 9, "3 asynchronous ECO flops"), the idle check
+(4 of 4: 8.8% of full load, 93.6% of flops gated) and the power corners. The
+scan check's new item was seen to fail on two bad inputs on the same
+database, run by hand: with ``ASYNC_FLOPS`` unset (``FAIL flops outside the
+chains: 3 unscanned or missing, such as u_apb/read_req$_DFF_PN0_``) and with
+a fourth pattern that matches no flop (``FAIL ... none for some of ...
+u_apb/no_such_flop*``). Those two runs are not in ``tests/cases``.
