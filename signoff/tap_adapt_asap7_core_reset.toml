@@ -73,3 +73,19 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the figures of the first ECO run on the release 1.2 database: 7 new cells,
+# 3 renamed ones, which the check counts as removed and added, 1 removed
+# inverter, and 102 nets whose shapes differ, 17 of them with new or changed
+# pins
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 102
