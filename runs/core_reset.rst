@@ -183,3 +183,20 @@ database, run by hand: with ``ASYNC_FLOPS`` unset (``FAIL flops outside the
 chains: 3 unscanned or missing, such as u_apb/read_req$_DFF_PN0_``) and with
 a fourth pattern that matches no flop (``FAIL ... none for some of ...
 u_apb/no_such_flop*``). Those two runs are not in ``tests/cases``.
+
+The pictures ``runs/tap_adapt_asap7_core_reset.png`` and
+``runs/tap_adapt_sg13g2_core_reset.png`` (``make core-reset-picture``) show
+the south band with the new cells in green. On ASAP7 the cell list
+(``core_reset_cells.txt``) leaves out the two tie cells, which the flow
+library's ``is_physical_cell`` takes for physical cells, so the picture shows
+5 of the 7 added cells.
+
+ASAP7 ECO
+---------
+
+The ECO on the routed database gave the same edits as the trial, and ``7
+cells added, 1 removed``, ``5 new cells after repair, 17 nets routed again (10
+had wires)``. The detailed router went from 226 violations to 196, 199, 4 and
+0 in five passes, as the release 1.2 ECO did (1,459 to 0). ``frozen``
+passed with the listed names and gave 10 added, 4 removed, 0 moved or resized
+and 102 nets rerouted, which are the goals.
