@@ -43,6 +43,28 @@ tap_adapt_asap7_code_range,sweep_cycles_at_8_lanes,2176
 tap_adapt_asap7_code_range,synth_cells,35408
 tap_adapt_asap7_code_range,timed_endpoints,18222
 tap_adapt_asap7_code_range,wire_length_um,170033
+tap_adapt_asap7_core_reset,bench_idle_from_ns,4728
+tap_adapt_asap7_core_reset,bench_idle_to_ns,7228
+tap_adapt_asap7_core_reset,bench_lanes,4
+tap_adapt_asap7_core_reset,bench_power_from_ns,4675
+tap_adapt_asap7_core_reset,bench_power_to_ns,17731
+tap_adapt_asap7_core_reset,bench_sweep_cycles,4352
+tap_adapt_asap7_core_reset,bench_update_latency,7
+tap_adapt_asap7_core_reset,cell_area_um2,5026.16
+tap_adapt_asap7_core_reset,core_area_um2,8091.13
+tap_adapt_asap7_core_reset,die_area_um2,8890.15
+tap_adapt_asap7_core_reset,die_aspect,1.50002
+tap_adapt_asap7_core_reset,excepted_endpoints,944
+tap_adapt_asap7_core_reset,exceptions,14
+tap_adapt_asap7_core_reset,hold_slack_ns,0.002523
+tap_adapt_asap7_core_reset,max_delays_ns,1
+tap_adapt_asap7_core_reset,period_ns,1
+tap_adapt_asap7_core_reset,power_mw,14.1929
+tap_adapt_asap7_core_reset,setup_slack_ns,0.006783
+tap_adapt_asap7_core_reset,sweep_cycles_at_8_lanes,2176
+tap_adapt_asap7_core_reset,synth_cells,35313
+tap_adapt_asap7_core_reset,timed_endpoints,18232
+tap_adapt_asap7_core_reset,wire_length_um,170079
 tap_adapt_asap7_spares,bench_idle_from_ns,4728
 tap_adapt_asap7_spares,bench_idle_to_ns,7228
 tap_adapt_asap7_spares,bench_lanes,4
