@@ -200,3 +200,28 @@ had wires)``. The detailed router went from 226 violations to 196, 199, 4 and
 0 in five passes, as the release 1.2 ECO did (1,459 to 0). ``frozen``
 passed with the listed names and gave 10 added, 4 removed, 0 moved or resized
 and 102 nets rerouted, which are the goals.
+
+``signoff run --record`` gave ``SIGNOFF PASS tap_adapt_asap7_core_reset: 28
+passed`` at 2b5ac2e (setup +0.0068 ns, hold +0.0025 ns), and ``signoff run
+--release`` 29 passed at d099c10. The own checks passed: reset 10 of 10, scan
+9 of 9, idle 4 of 4 (5.9%, 93.6%), Vt mix 3 of 3 (85.4% RVT, 0.8% SLVT).
+
+``make core-reset-timing`` on ASAP7, start against result, worst endpoint
+(ps):
+
+====== ====== ====== ======== ========
+Mode   Corner Check  Start    Result
+====== ====== ====== ======== ========
+func   slow   setup  7.0086   6.7835
+func   fast   hold   2.7812   2.5228
+shift  slow   setup  858.15   858.15
+shift  fast   hold   -1.4213  -1.4211
+====== ====== ====== ======== ========
+
+The worst setup and hold endpoints lost 0.23 ps and 0.26 ps; the largest
+loss at any endpoint is 3.0 ps, on ``u_apb`` registers with ample slack. The
+paths of the worst endpoints have not been read. The shift-mode hold of
+-1.42 ps is the script's, which reads one SPEF for both corners; sign-off,
+with a SPEF per corner, passes hold in both modes. With ``scan_en`` free
+(``eco/core_reset/tap_adapt_asap7_scan_enable.sdc``) the worst scan-enable
+pin is ``u_input/reference_data[9]$_DFF_P_/SE`` at +3.41 ns.

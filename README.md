@@ -24,28 +24,30 @@ soon as `rst_n` falls. It is an ECO on the release 1.2 layouts
 (`eco/core_reset/`, `runs/core_reset.rst`). The spare-cell ECO of 39e807d,
 once the candidate for release 1.3, is set aside and is not built on.
 
-Release 1.3 is not signed off yet. `tap_adapt_sg13g2_core_reset` is at
-SIGNOFF PASS (29 passed) from `signoff run --record` at commit 644634c
-in the working checkout, with every own check passing, and passes
-`signoff run --release` (30 passed) at 8ceda78. The ASAP7
-configuration `tap_adapt_asap7_core_reset` has not been run: its layout chain
-(release 1.1 ECO stage, release 1.2 ECO, then this ECO) was still being
-rebuilt on this machine when these figures were taken.
+Both configurations of release 1.3 are at SIGNOFF PASS from `signoff run
+--record` in the working checkout, with every own check passing:
+`tap_adapt_sg13g2_core_reset` at 644634c (29 passed) and
+`tap_adapt_asap7_core_reset` at 2b5ac2e (28 passed). Both pass `signoff run
+--release` (IHP 30 passed at 8ceda78, ASAP7 29 passed at d099c10). The layouts were rebuilt
+on this machine from the checkout, release 1.1 and 1.2 first. Release 1.3 is
+not yet made, because `make signoff` from a clean checkout has not been run
+and two targets below are missed.
 
 | Target | Limit, ASAP7 / IHP | tap_adapt_asap7_core_reset | tap_adapt_sg13g2_core_reset | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not run | PASS, 29 passed | `signoff run --record` |
-| Release bars | SIGNOFF PASS | not run | PASS, 30 passed | `signoff run --release` |
-| Setup and hold at 1.000 ns / 6.024 ns, all modes and corners | no violation | not run | +0.1730 ns, +0.0421 ns | sign-off |
-| ECO cells moved, resized, removed, added; nets rerouted | 0, 0, at most 3, at most 7, at most 65 (IHP, first run) | not run | 0, 0, 3, 7, 65 | sign-off frozen, goals |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 passed | PASS, 29 passed | `signoff run --record` |
+| Release bars | SIGNOFF PASS | PASS, 29 passed (d099c10) | PASS, 30 passed (8ceda78) | `signoff run --release` |
+| Setup and hold at 1.000 ns / 6.024 ns, all modes and corners | no violation | +0.0068 ns, +0.0025 ns | +0.1730 ns, +0.0421 ns | sign-off |
+| ECO cells moved, resized, removed, added; nets rerouted | 0, 0, at most 4 / 3, at most 10 / 7, at most 102 / 65 (first runs) | 0, 0, 4, 10, 102 | 0, 0, 3, 7, 65 | sign-off frozen, goals |
 | Compute-reset cases (short pulse in an access, reset after a release) | fail on release 1.2, pass on 1.3 | fail, pass | fail, pass | bench (`runs/core_reset.rst`) |
 | Sweep of 16 taps, scaled to 8 lanes | at most 2,176 cycles | 2,176 | 2,176 | bench |
 | Update latency | at most 9 cycles | 7 | 7 | bench |
 | Coverage, mutants | pass | 100% lines and branches, 29 of 30 | 100% lines and branches, 29 of 30 | `make core-reset-function` |
-| Idle power, gated flops (TT) | at most 15%, at least 90% | not run | 8.8%, 93.6% | `core-reset-checks` |
-| Power at the workload, typical corner | reported | not run | 59.93 mW | `power_corners.sh` |
-| Own checks: reset, scan, idle and gated | pass | not run | 10/10, 9/9, 4/4 | `core-reset-checks` |
-| scan_en turn-around, worst scan-enable pin | timed, one shift period | not run | +13.70 ns | `make core-reset-timing`; not sign-off |
+| Idle power, gated flops (TT) | at most 15%, at least 90% | 5.9%, 93.6% | 8.8%, 93.6% | `core-reset-checks` |
+| Power at the workload, typical corner | reported | 14.19 mW | 59.93 mW | `power_corners.sh` |
+| Own checks: reset, scan, idle and gated, Vt | pass | 10/10, 9/9, 4/4, 3/3 | 10/10, 9/9, 4/4, n/a | `core-reset-checks` |
+| Vt mix | at least 35% RVT, at most 28% SLVT | 85.4% RVT, 0.8% SLVT | n/a | `check-vt` |
+| scan_en turn-around, worst scan-enable pin | timed, one shift period | +3.41 ns | +13.70 ns | `make core-reset-timing`; not sign-off |
 | Starting utilization | 54% / 52% | 57.9% placed | 65.0% placed | `runs/placement.rst`; a miss |
 
 Two targets are not met and stand in `signoff/pending`. The fall of
@@ -53,7 +55,7 @@ Two targets are not met and stand in `signoff/pending`. The fall of
 `scan_en` by case analysis, and with it free the paths to the pclk registers
 are clock crossings whose bound may not exceed 1.0 ns / 6.0 ns while their
 input delay alone is half the shift period. `make core-reset-timing` times
-it with `scan_en` free, as above, on the IHP release 1.3 database. The placed designs start above
+it with `scan_en` free, as above, on both release 1.3 databases. The placed designs start above
 the specification's starting utilization, because the core is sized from
 the synthesized netlist before scan replacement; meeting it needs a new
 floorplan of both levels.
@@ -93,7 +95,7 @@ dry run (`runs/code_range.rst`), and per-corner figures are in
 | 1.0 | 6981e0a | both levels signed off at the 1.5:1 outline | `tap_adapt_asap7`, `tap_adapt_sg13g2` | `runs/closure.rst` |
 | 1.1 | 9cfbe14 | release 1.0 rebuilt by one `make signoff` from a clean clone of d867155, with reads at a compute reset's response edge tested | `tap_adapt_asap7`, `tap_adapt_sg13g2` | `runs/closure.rst` |
 | 1.2 | 8885d0d | tap codes clamped at -63 and +63, an ECO on the release 1.1 layouts, rebuilt in one `make signoff` from a clean clone of a1cc4f0 | `tap_adapt_asap7_code_range`, `tap_adapt_sg13g2_code_range` | `runs/code_range.rst` |
-| 1.3 (in progress) | -- | the compute-reset view and request clear, an ECO on the release 1.2 layouts; IHP signed off, ASAP7 not run | `tap_adapt_asap7_core_reset`, `tap_adapt_sg13g2_core_reset` | `runs/core_reset.rst` |
+| 1.3 (in progress) | -- | the compute-reset view and request clear, an ECO on the release 1.2 layouts; both configurations signed off in the working checkout, no clean `make signoff` yet | `tap_adapt_asap7_core_reset`, `tap_adapt_sg13g2_core_reset` | `runs/core_reset.rst` |
 | set aside | 39e807d | spare cells for metal-only changes, an ECO on the release 1.2 layouts; both configurations passed sign-off there, and the clean six-configuration run was not made | `tap_adapt_asap7_spares`, `tap_adapt_sg13g2_spares` | `runs/spares.rst` |
 
 Every release has the RTL of commit 27891ec, patched in release 1.2 by
@@ -117,9 +119,10 @@ Closed:
   the crossing reasons of release 1.3 rely on.
 
 Open:
-- Release 1.3: `tap_adapt_asap7_core_reset` has not been run through its ECO
-  and sign-off or `signoff run --release`, and `make signoff` from a clean
-  checkout and `make views` of release 1.3 have not been run.
+- Release 1.3: `make signoff` from a clean checkout and `make views` of
+  release 1.3 have not been run. On ASAP7 the worst setup and hold slack are
+  0.2 ps and 0.3 ps below release 1.2's (+0.0070 ns, +0.0028 ns), and the
+  paths that lost them have not been read.
 - The scan_en turn-around is not timed in sign-off, and the starting
   utilization is missed (`signoff/pending`, above).
 - OpenROAD's own timer does not annotate the SPEF of the three nets of the
