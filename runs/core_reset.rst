@@ -138,8 +138,8 @@ On ASAP7 the edits were tried on the placed database (``RS_TRY``), which
 reported the view's first stage, TIELO on ``u_apb/_1990_/B`` and
 ``u_apb/_1467_/B``, the removal of ``u_apb/_2795_``, the three renames, and
 each request copy driving its synchroniser through a copy of the inverter
-between them (7 cells added, 1 removed). The ECO on the routed database has
-not been run yet.
+between them (7 cells added, 1 removed). The ECO on the routed database is
+described under ASAP7 ECO below.
 
 Timing
 ------

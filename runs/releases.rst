@@ -77,8 +77,12 @@ database came out as SHA-256 55651c72..., as before). ``signoff run
 --record`` gave ``SIGNOFF PASS tap_adapt_sg13g2_core_reset: 29 passed`` at
 644634c in the working checkout, with the own checks passing, and
 ``signoff run --release`` gave ``SIGNOFF PASS tap_adapt_sg13g2_core_reset: 30
-passed`` at 8ceda78. The ASAP7 configuration has not been run, nor
-``make signoff`` from a clean checkout, so the release is not yet made.
+passed`` at 8ceda78. On ASAP7 ``signoff run --record`` gave ``SIGNOFF PASS
+tap_adapt_asap7_core_reset: 28 passed`` at 2b5ac2e and ``signoff run
+--release`` 29 passed at d099c10, with the own checks passing. ``make
+signoff`` from a clean checkout and ``make views`` of release 1.3 have not
+been run, and two targets are missed (``signoff/pending``), so the release is
+not yet made.
 
 Spare cells (set aside)
 -----------------------

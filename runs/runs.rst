@@ -65,6 +65,8 @@ tap_adapt_asap7  code range, a1cc4f0 clean   sign-off   +0.0070     0.000     +0
 tap_adapt_sg13g2 code range, a1cc4f0 clean   sign-off   +0.1731     0.000     +0.0421    --         pass     704,441      code_range.rst
 tap_adapt_sg13g2 spares, a5a3aa9            sign-off   +0.1728     0.000     +0.0421    --         pass     714,331      spares.rst
 tap_adapt_asap7  spares, 5d7be4a            sign-off   +0.0068     0.000     +0.0025    --         pass     5,094        spares.rst
+tap_adapt_sg13g2 core reset, 644634c        sign-off   +0.1730     0.000     +0.0421    --         pass     704,595      core_reset.rst
+tap_adapt_asap7  core reset, 2b5ac2e        sign-off   +0.0068     0.000     +0.0025    --         pass     5,026        core_reset.rst
 ================ ========================== ========== =========== ========= ========== ========== ======== ============ ======================
 
 The first sign-off run of the IHP code-range ECO failed ``electrical`` on one
